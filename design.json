@@ -1,0 +1,34 @@
+{
+  "top": "jalap_fec",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/sram_macro.sv",
+    "rtl/sram_pair.sv",
+    "rtl/jalap_fec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
+    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "prst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "jalap_fec_tb",
+    "files": ["tb/jalap_fec_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/jalap_model.py",
+  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_burst_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,130 @@
+Jalap-FEC design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits and mode changes, and the budgets. A second set of
+cases, found by reading the plan and the requirements, was added later. Each
+finding below states the case that fails, what the plan now says, and the test
+or run that shows it handled. Bench runs are named by their plusargs
+(``+test=NAME``), and "model" is the reference model's own checks.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - 1
+     - Five macros of 479.78 um with 60 um gaps need about 2,630 um in a 2,622 um core, so the side pins of the end macros face the core edge.
+     - serious
+     - Rows of four, centred, with about 260 um at each end; the channel pair stands in the central band.
+     - Floorplan check in CI (macros legal, side pins one gap from the core edge); first placement and global route
+   * - 2
+     - At t = 0 check lane 1 needs storage lane 7, while "reversal then rotation" gives lane 6, wrong in every case.
+     - serious
+     - The network is s = (r - c) mod 8: negate the lane index, then rotate by r. It is its own inverse.
+     - Model check of every (t, lane); bit-exact bench runs
+   * - 3
+     - A burst queued behind another is about 13,000 cycles from its last symbol to its last byte, against 7,800.
+     - serious
+     - The figure counts from the later of the burst's last symbol and the previous burst's last byte. CYCLES counts from D(0).
+     - ``workload`` prints FIGURE burst_cycles, held to 7,800
+   * - 4
+     - D(0) of a burst reads the previous burst's a-priori sums, or unknown values after reset.
+     - serious
+     - D(0) takes every a-priori value as zero.
+     - ``back_to_back`` (different payloads, first burst after reset); four-state simulation
+   * - 5
+     - Toggle handshakes lose phase when one domain alone is reset, and a write in the first pclk cycle after a short reset is lost.
+     - serious
+     - Four-phase level handshakes idle in the reset state, a reload after a clk reset, configuration applied between bursts, 200 ns minimum resets.
+     - ``reset_clk`` (after an even and an odd number of writes), ``reset_pclk``, ``reset_both``
+   * - 6
+     - With a zero start, check 0 sends zero messages in every pass, and a ring from lane 7 would feed p(1023) into p(-1).
+     - minor
+     - Lane 0 starts from +31 for p(-1) = 0 and lane 7 ends at zero, in every pass.
+     - Model decoding figures; bit-exact bench runs
+   * - 7
+     - Lane c's last window needs lane c+1's first-check metric, which lane c+1 rewrites earlier in the same pass.
+     - minor
+     - The current pass's value is specified for that boundary.
+     - Model and bench agreement from C(1) on
+   * - 8
+     - At C cycle 104 the read needs rotation 4 and the write-back rotation 3, in reverse row order.
+     - minor
+     - Two networks and a backward address stream.
+     - Bit-exact bench runs; cell count at synthesis
+   * - 9
+     - With dec_ready low, the output still reads edge rows 0 to 15 when the next burst's V(0) reads rows 0 to 2.
+     - minor
+     - V(0) does not read the edge memory, and its first write waits until the output has read every byte.
+     - ``output_stall``
+   * - 10
+     - A mux between paired macros puts about 36 fF on a dout1 pin that allows 27.6 fF.
+     - minor
+     - A buffer at every muxed dout1 pin.
+     - Sign-off electrical and timing checks
+   * - 11
+     - The macro asks for 40 ps on address and mask pins, and a flop gives about 80 ps.
+     - minor
+     - A strong driver at each pin, and the pins listed with the SDC's slew limit as their bound.
+     - Sign-off electrical check; floorplan check of driver placement
+   * - 12
+     - Port 1 is not on one edge, so read addresses cross a gap that carries 80 to 100 nets.
+     - minor
+     - Pin description corrected, gap tracks budgeted for both ports and the south pins.
+     - Global-route congestion at the first placement
+   * - 13
+     - The full-cycle budget left out the scan flop's clock-to-output and setup.
+     - minor
+     - Budget stated as 10.3 ns.
+     - Placed timing at ss
+   * - 14
+     - The south-centre clock pins fell inside chn_g0 with rows of five.
+     - minor
+     - With rows of four the middle gap is at the centre.
+     - Pin-side check in CI
+   * - 15
+     - The macro has only a typical Liberty view, so ss figures through it rest on a derate.
+     - minor
+     - Marked as estimates in the documents.
+     - Documents; sign-off typical-view derate
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - 16
+     - Noise scaling on the sample alone moves a clean +1 to the middle of two levels at scale 2 and onto +3 at scale 3, and the sample's binary point was undefined.
+     - serious
+     - The sample byte stands for v/32, the max-log metric and labels are written out, and the level term u = S/2 is formed per burst with the same multiplier.
+     - ``extremes`` (one signal under three scale words), demapper unit bench, model
+   * - 17
+     - A pclk reset alone leaves the decoder on the old configuration, and a reset during a transfer can commit a mix of old and reset bits.
+     - serious
+     - The register file is sent again after prst_n, and the clk side commits a shadow only if the request is still high three cycles after capture.
+     - ``reset_pclk``, ``reset_both``
+   * - 18
+     - The tail of a burst cut by a clk reset could be stored as a short burst and decoded into wrong bytes with a normal dec_last.
+     - serious
+     - After a clk reset, symbols are discarded until one has sym_first, and sym_first inside an open burst restarts it.
+     - ``reset_clk``, ``framing``
+   * - 19
+     - A short burst right after a clk reset starts before the reload arrives and is decoded with the reset configuration.
+     - serious
+     - D(0) waits until a configuration has been committed since the clk reset, also while pclk is in reset.
+     - ``reset_clk``

@@ -1,0 +1,172 @@
+Jalap-FEC interface
+===================
+
+The block has a symbol input and a decoded-bit output in the clk domain, an
+APB register port in the pclk domain, and the test ports. Every stream is
+valid/ready: a beat moves at a rising edge of its clock where both valid and
+ready are 1. Valid, once high, stays high with its data unchanged until the
+beat moves, and ready may change at any edge. Every output of the block comes
+straight from a register.
+
+Ports
+-----
+
+=================  ====  =====  ======  =====================================================
+Port               Dir   Width  Clock   Meaning
+=================  ====  =====  ======  =====================================================
+clk                in    1      .       decoder clock, 80 MHz
+rst_n              in    1      .       clk-domain reset, low active, asynchronous assertion
+pclk               in    1      .       APB clock, 40 MHz, asynchronous to clk
+prst_n             in    1      .       pclk-domain reset, low active, asynchronous assertion
+sym_valid          in    1      clk     symbol beat valid
+sym_ready          out   1      clk     symbol beat accepted
+sym_first          in    1      clk     first symbol of a burst
+sym_last           in    1      clk     last symbol of a burst
+sym_data           in    16     clk     I sample in 15:8, Q sample in 7:0, two's complement
+sym_scale          in    18     clk     scale word, Q2.15, read with sym_first
+dec_valid          out   1      clk     decoded byte valid
+dec_ready          in    1      clk     decoded byte accepted
+dec_last           out   1      clk     last byte of a burst (byte 127)
+dec_data           out   8      clk     decoded byte
+apb_paddr          in    12     pclk    byte address, bits 1:0 ignored
+apb_psel           in    1      pclk    APB select
+apb_penable        in    1      pclk    APB access phase
+apb_pwrite         in    1      pclk    write
+apb_pwdata         in    32     pclk    write data
+apb_prdata         out   32     pclk    read data, valid with apb_pready in a read
+apb_pready         out   1      pclk    access done
+apb_pslverr        out   1      pclk    access refused, valid with apb_pready
+scan_en            in    1      .       scan shift enable, 0 in operation
+test_mode          in    1      .       test mode, 0 in operation
+scan_in            in    8      .       scan chain inputs
+scan_out           out   8      .       scan chain outputs
+=================  ====  =====  ======  =====================================================
+
+``scan_en`` and ``test_mode`` must be 0 in operation. ``scan_out`` carries no
+function outside scan shift.
+
+Symbol input
+------------
+
+A burst is a run of up to 512 symbols. Symbol s of a burst (from 0) is the
+s-th accepted beat from the one that has ``sym_first``.
+
+- A beat with ``sym_first`` opens a burst, and ``sym_scale`` is taken from
+  that beat alone. A beat with both ``sym_first`` and ``sym_last`` is a burst
+  of one symbol.
+- The burst is complete at the beat with ``sym_last`` or at its 512th symbol,
+  whichever comes first. Symbols 0 to L-1 of a burst of length L are decoded,
+  and symbols L to 511 are erasures.
+- A beat with ``sym_first`` while a burst is open, not yet complete, restarts
+  the burst: the symbols before it are dropped, and the restart counter
+  (FRAMING) counts one.
+- A beat without ``sym_first`` while no burst is open is accepted and
+  discarded, and the discard counter (FRAMING) counts one. This covers the
+  beats after the 512th symbol, beats before the first ``sym_first``, and the
+  rest of a burst cut by a clk reset.
+- ``sym_ready`` is 1 while a symbol buffer is free or is being filled, and 0
+  while both buffers are held (one decoding, the other complete and waiting)
+  and while rst_n is low. The decoder takes complete bursts in the order they
+  completed.
+
+The block holds two bursts: one in decoding and one complete or being
+filled.
+
+Decoded output
+--------------
+
+Each burst gives 128 bytes, payload byte 0 first. Bit j of byte b
+(``dec_data[j]``) is information bit 8b + j, and ``dec_last`` is 1 on byte
+127 alone. A burst's bytes come out in one run, and ``dec_ready`` may stall
+them at any beat. While the output stalls, the next burst's decoding goes on
+up to its first edge-memory write, and then waits.
+
+Burst timing
+~~~~~~~~~~~~
+
+With ``dec_ready`` held high, the last byte of a burst leaves at most 7,800
+clk cycles after the later of its last symbol accepted and the previous
+burst's last byte. The CYCLES register gives the count from the start of the
+burst's first demapping pass to its last byte.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. An access takes two pclk
+cycles, a setup and an access phase, with ``apb_pready`` 1 in the access
+phase. Bits not listed read 0, and writes to them are ignored.
+
+=======  ========  ======  ===========  ===========================================================
+Address  Name      Access  Reset        Fields
+=======  ========  ======  ===========  ===========================================================
+0x000    CTRL      RW      0x0000_0006  2:0 ITERATIONS, 8 HOLD
+0x004    STATUS    RO      .            0 DECODING, 1 BUFFER0_HELD, 2 BUFFER1_HELD, 3 CONFIG_COMMITTED
+0x008    BURSTS    RO      .            15:0 bursts whose last byte has left since the clk reset
+0x00C    CYCLES    RO      .            15:0 cycles of the last burst, first demapping pass to last byte
+0x010    FRAMING   RO      .            7:0 restarts, 23:8 discarded beats, since the clk reset
+0x014    ID        RO      0x4A46_0100  block identifier
+0x018    CONFIG    RO      .            the configuration committed in the clk domain, in CTRL's layout
+=======  ========  ======  ===========  ===========================================================
+
+- ITERATIONS is the number of outer iterations, 1 to 6. A write of 0 or 7
+  stores 6.
+- HOLD stops the decoder from starting a new burst. A burst in decoding
+  finishes, and the input keeps filling free buffers.
+- The counters wrap.
+- CTRL takes effect in the clk domain at the start of the next burst's first
+  demapping pass. Bursts already started keep the configuration they started
+  with.
+- STATUS, BURSTS, CYCLES, FRAMING and CONFIG are status registers. They are
+  copied from the clk domain in a continuous loop and are at most 500 ns old.
+  All five come from the same copy, so they agree with one another.
+
+An access ends with ``apb_pslverr`` in these cases, and a read then returns 0:
+
+- an address that is not in the table, or a write to a read-only register
+  (the write has no effect);
+- a read of a status register while the clk domain is in reset, and after
+  rst_n until the first copy from the clk domain has arrived. A read that
+  starts within three pclk cycles of rst_n falling may still return the last
+  copy.
+
+While prst_n is low, ``apb_pready`` is 0 and no access completes.
+
+Resets
+------
+
+Each reset must stay low for at least 200 ns (16 clk or 8 pclk periods).
+
+====================  ==========================================================================
+Event                 What is seen
+====================  ==========================================================================
+rst_n low             ``sym_ready`` and ``dec_valid`` 0, the burst in progress and the stored
+                      bursts are lost, status reads end with PSLVERR, APB writes still complete
+rst_n released        symbols are accepted at once and discarded until one has ``sym_first``.
+                      No burst starts decoding until the register file's contents have reached
+                      the clk domain, so the first burst uses the programmed configuration
+prst_n low            ``apb_pready`` 0, registers back to their reset values
+prst_n released       accesses complete from the first setup phase on. The register file's reset
+                      values reach the clk domain and take effect from the next burst started
+====================  ==========================================================================
+
+The decoder waits while pclk is in reset, if it has no committed
+configuration since its own reset.
+
+Where requests meet
+-------------------
+
+- Two CTRL writes in quick succession: the clk domain ends with the last
+  value written. Whether it also commits an earlier one for a burst that
+  starts in between is free, but it never commits a mix of two values.
+- A CTRL write while a burst decodes: the burst finishes with its own
+  configuration, and the new one applies from the next burst.
+- A status read while a copy arrives: the read returns the old or the new
+  copy, whole.
+- A prst_n while a configuration transfer is open: the clk domain keeps its
+  earlier configuration, then receives the reset values.
+- A ``sym_first`` in the same beat as a burst's 512th symbol of another
+  burst cannot happen, since a beat belongs to one burst. A ``sym_first`` on
+  the beat after a complete burst opens the next burst in the other buffer.
+- The output and the next burst's first pass share the edge memory. The next
+  burst's variable-node pass writes no edge row until the output has read
+  payload rows 0 to 15, so bytes are never overwritten.
