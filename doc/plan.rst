@@ -79,8 +79,8 @@ R is then saturated to -(2^19 - 1) to 2^19 - 1, so -2^19 never appears
 
 A sample byte v (I or Q, signed) stands for v / 32, so the 16QAM levels -3,
 -1, +1 and +3 are bytes -96, -32, 32 and 96. In Q5.14 the sample is v x 2^9.
-The scale word is S = 2 / N0 for noise density N0 with the level spacing of
-one, so S = 1 / sigma^2 for a per-dimension noise variance sigma^2.
+The scale word is S = 2 / N0 in the units where the levels are -3, -1, +1
+and +3, so S = 1 / sigma^2 for a per-dimension noise variance sigma^2.
 
 Each burst makes two kinds of products with its own scale word:
 
@@ -113,7 +113,9 @@ level. The extrinsic value of a bit leaves out its own a-priori value:
 - L_a = max(M(+3) + A_s, M(-3)) - max(M(+1) + A_s, M(-1))
 
 Each L is then made a 6-bit value: sat6((L + 2^12) >> 13), with an arithmetic
-shift. The intermediate sums need 24 bits.
+shift, so halves round toward plus infinity. The largest |L| is 1,564,672, so
+the intermediate sums fit in 22 bits. With bytes as operands |t| stays below
+2^18, so the multiplier's saturation is reached only by its own unit bench.
 
 A symbol past the end of a short burst is an erasure: its four channel LLRs
 are 0, whatever the a-priori values.
