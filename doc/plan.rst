@@ -215,7 +215,10 @@ Start conditions:
   the previous burst.
 - C(n) starts when V(n) has written its last row and D(n) has finished.
 - D(n+1) starts when C(n) has read its last row. Its parity half (symbols 256
-  to 511) waits for the end of C(n)'s last backward window.
+  to 511) waits for the end of C(n)'s last backward window. The backward run
+  reads each parity channel word a second time instead of keeping it in the
+  window buffer, so D(n+1) must not write channel words 128 to 255 before
+  then either.
 - The decision pass starts when C(N-1) has written its last row.
 - The symbol buffer of a burst is freed when D(N-1) has read its last symbol.
 
