@@ -9,6 +9,7 @@
     "rtl/decoder_core.sv",
     "rtl/decoder_lane.sv",
     "rtl/demapper.sv",
+    "rtl/four_operand_adder.sv",
     "rtl/handshake_sink.sv",
     "rtl/handshake_source.sv",
     "rtl/input_unit.sv",
@@ -65,7 +66,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=framing",
+      "+test=registers",
+      "+test=reset_clk",
+      "+test=reset_pclk",
+      "+test=reset_both",
+      "+test=back_to_back",
+      "+test=output_stall",
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",

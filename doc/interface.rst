@@ -125,11 +125,14 @@ An access ends with ``apb_pslverr`` in these cases, and a read then returns 0:
 - an address that is not in the table, or a write to a read-only register
   (the write has no effect);
 - a read of a status register while the clk domain is in reset, and after
-  rst_n until the first copy from the clk domain has arrived. A read that
-  starts within three pclk cycles of rst_n falling may still return the last
-  copy.
+  either reset until the first copy from the clk domain has arrived, which
+  is at most 1 us after the later release. A read that starts within three
+  pclk cycles of rst_n falling may still return the last copy.
 
-While prst_n is low, ``apb_pready`` is 0 and no access completes.
+While prst_n is low, ``apb_pready`` is 0 and no access completes. The reset
+synchronizer keeps the register file in reset for two pclk cycles after
+prst_n rises, so an access that starts within three pclk cycles of the
+release completes with at most two wait states.
 
 Resets
 ------
@@ -145,8 +148,8 @@ rst_n released        symbols are accepted at once and discarded until one has `
                       No burst starts decoding until the register file's contents have reached
                       the clk domain, so the first burst uses the programmed configuration
 prst_n low            ``apb_pready`` 0, registers back to their reset values
-prst_n released       accesses complete from the first setup phase on. The register file's reset
-                      values reach the clk domain and take effect from the next burst started
+prst_n released       accesses complete, the first ones with up to two wait states. The register
+                      file's reset values reach the clk domain and take effect from the next burst
 ====================  ==========================================================================
 
 The decoder waits while pclk is in reset, if it has no committed
