@@ -1,0 +1,46 @@
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+SIGNOFF_CONFIG := signoff/jalap_fec.toml
+
+.PHONY: all cases model-test ber bench mutants latency four-state ci signoff clean
+
+all: ci
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+ber:
+	$(PYTHON) model/ber.py
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# The broken pair must build, run and measure two edges, not merely fail
+latency:
+	scripts/memory_latency.sh
+	mkdir -p build/control
+	scripts/memory_latency.sh --bad > build/control/latency_bad.log 2>&1 || true
+	grep -qx 'BENCH FAIL' build/control/latency_bad.log
+	grep -q ': 2 to 2 edges' build/control/latency_bad.log
+
+four-state:
+	scripts/four_state.sh
+
+include flow/flow.mk
+
+# CI
+ci: model-test mutants latency four-state flow-ci
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/jalap_fec
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,30 @@
+set design jalap_fec
+set build_dir build/flow
+set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
+set platform_dir $env(FLOW_HOME)/platforms/sky130hd
+set sram_views $build_dir/views
+
+# FLOORPLAN
+set target_utilization 0.48
+set aspect_ratio 1.4             ;# width over height
+set die_margin 10.0              ;# die edge to core edge, um
+set macro_gap 60.0               ;# between macros and from the core edge
+set macro_halo 2.0               ;# rows cut around each macro
+set macro_top_grid 6.9           ;# macro top edges sit 0.8 um above this grid
+set macro_top_offset 0.8
+set tap_distance 14
+
+# Rows of macros, west to east, with the orientation of each row
+set south_row {sym_b0 sym_b1 edg0_lo edg0_hi}
+set north_row {apr_g0 apr_g1 edg1_lo edg1_hi}
+set channel_pair {chn_g0 MX chn_g1 R0}
+
+# ROUTING
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+set grid_layers {met4 met5}
+
+# PLACEMENT
+set place_density 0.60
+set address_driver sky130_fd_sc_hd__buf_8
+set read_buffer sky130_fd_sc_hd__buf_2
