@@ -113,8 +113,8 @@ level. The extrinsic value of a bit leaves out its own a-priori value:
 - L_a = max(M(+3) + A_s, M(-3)) - max(M(+1) + A_s, M(-1))
 
 Each L is then made a 6-bit value: sat6((L + 2^12) >> 13), with an arithmetic
-shift, so halves round toward plus infinity. The largest |L| is 1,564,672, so
-the intermediate sums fit in 22 bits. With bytes as operands |t| stays below
+shift, so halves round toward plus infinity. The largest magnitude of L is 1,564,672, so
+the intermediate sums fit in 22 bits. With bytes as operands the magnitude of t stays below
 2^18, so the multiplier's saturation is reached only by its own unit bench.
 
 A symbol past the end of a short burst is an erasure: its four channel LLRs
@@ -398,17 +398,29 @@ rows hold four.
 Size and timing
 ---------------
 
-================================================  ================
-Unit                                              Cells (estimate)
-================================================  ================
-Lanes, 8 x (VNU, accumulator, window buffer)      24,000
-Demapper with two 20x18 multipliers               5,000
-Two permutation networks and two address streams  1,500
-Memory wrappers, input and output units           2,000
-Sequencer, APB, synchronizers, clock gates        2,100
-Buffers from repair and the clock tree            2,400
-Total                                             about 37,000
-================================================  ================
+The plan of record estimated about 37,000 cells. The first synthesis (run
+place-1 in the run records) gave 52,032 cells with the ten macros, 415,104 um2
+of standard cells and 8,137 flops in the lanes alone, so we correct the
+planned size to about 52,000 cells before repair, the clock tree and scan.
+The lane count stays at eight. Two causes account for most of the growth:
+
+- Synthesis maps for delay (ABC's delay script with Yosys's own adder
+  mapping), which takes more and smaller cells than an area mapping, so the
+  multipliers and the max-log adders are about twice the earlier estimate.
+- Each lane's window buffer reads any of its 32 entries into the backward
+  recursion, so it carries a 32-to-1 mux of 24 bits beside its 768 flops.
+
+================================================  ================  ==========================================
+Unit                                              Estimate (cells)  First synthesis
+================================================  ================  ==========================================
+Lanes, 8 x (VNU, accumulator, window buffer)      24,000            33,932
+Demapper with two 20x18 multipliers               5,000             12,518
+Two permutation networks and two address streams  1,500             1,892 (with core control)
+Memory wrappers, input and output units           2,000             3,690 (top level, with the macro wrappers)
+Sequencer, APB, synchronizers, clock gates        2,100             (in the top level)
+Buffers from repair and the clock tree            2,400             not yet built
+Total                                             about 37,000      52,032
+================================================  ================  ==========================================
 
 At ss, 1.60 V, 100 C a full-cycle path has about 10.3 ns for logic and wire
 after the 375 ps uncertainty, 5% OCV and a scan flop's clock-to-output
