@@ -280,15 +280,8 @@ Word layouts:
 Old-to-new memory map
 ~~~~~~~~~~~~~~~~~~~~~
 
-==========================  ===========================  ====================
-Earlier address             New macro                    New address
-==========================  ===========================  ====================
-symbol, a9 = {b, w[7:0]}    sym_b<b>                     w
-channel, s[8:0]             chn_g<s[0]>                  s[8:1]
-a-priori, s[8:0]            apr_g<s[0]>                  s[8:1]
-edge bank g, row r[8:0]     edg<g>_lo (r < 256)          r[7:0]
-edge bank g, row r[8:0]     edg<g>_hi (256 <= r < 384)   r[7:0]
-==========================  ===========================  ====================
+The address map from the five earlier macros to the ten new ones, with the
+instance names, is the Jalap-FEC memory map.
 
 Read path budget
 ~~~~~~~~~~~~~~~~

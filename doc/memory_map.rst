@@ -1,0 +1,65 @@
+Jalap-FEC memory map
+====================
+
+Five 512x32 macros of the earlier plan are replaced by ten
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (256 words of 32 bits, one
+read-write port used for writes and one read port). Each earlier memory
+becomes a pair of new macros with a bank select. The architecture and the
+one-cycle read latency of every memory are unchanged.
+
+Pairs
+-----
+
+=========  =====================  ==========================  =========================  ===========  ============
+Memory     Earlier macro          New instances (top level)   Bank select                Read select  Written by
+=========  =====================  ==========================  =========================  ===========  ============
+Symbol     512x32, 2 bursts       sym_b0/sram, sym_b1/sram    burst buffer               muxed        input unit
+Channel    512x32, word s         chn_g0/sram, chn_g1/sram    symbol bit 0               both read    demapper
+A-priori   512x32, word s         apr_g0/sram, apr_g1/sram    symbol bit 0               muxed        decoder core
+Edge 0     512x32, rows 0 to 383  edg0_lo/sram, edg0_hi/sram  row bit 8                  muxed        decoder core
+Edge 1     512x32, rows 0 to 383  edg1_lo/sram, edg1_hi/sram  row bit 8                  muxed        decoder core
+=========  =====================  ==========================  =========================  ===========  ============
+
+The channel pair needs no read mux, because the variable-node and check
+passes read the same word of both groups at once, one group per half of the
+lanes. Its macros can therefore stand apart in the floorplan.
+
+Addresses
+---------
+
+==========================  ================================  ====================
+Earlier address (9 bits)    New macro                         New address (8 bits)
+==========================  ================================  ====================
+symbol {b, w[7:0]}          sym_b<b>                          w
+channel s[8:0]              chn_g<s[0]>                       s[8:1]
+a-priori s[8:0]             apr_g<s[0]>                       s[8:1]
+edge bank g, row r[8:0]     edg<g>_lo, for r < 256            r[7:0]
+edge bank g, row r[8:0]     edg<g>_hi, for 256 <= r < 384     r[7:0]
+==========================  ================================  ====================
+
+Words 128 to 255 of each edge high macro are never used, since a bank has 384
+rows.
+
+Words
+-----
+
+==================  ==================================================================
+Memory              Word layout
+==================  ==================================================================
+Symbol              symbol 2k in bits 15:0, symbol 2k+1 in bits 31:16, I above Q
+Channel             four 6-bit LLRs, lane 4g+i in bits 6i+5:6i, bits 31:24 zero
+A-priori            as channel
+Edge                four 6-bit messages, lane 4g+i in bits 6i+5:6i, bits 31:24 zero
+Edge rows 0 to 15   in the decision pass, payload byte 16c+i in byte (c mod 4) of row i
+==================  ==================================================================
+
+Timing
+------
+
+Each pair registers its bank select with the macro's own address register
+and captures the selected word at the next rising edge, so every memory
+keeps one cycle from address register to data register. The macro delivers
+its data after the falling edge, so the select mux, the buffer at each
+``dout1`` pin and the wire to the capture register share the second half of
+the cycle. The memory read-latency bench measures one cycle for each of the
+five memories and both bank selects.
