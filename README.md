@@ -1,0 +1,85 @@
+# Jalap-FEC
+
+Jalap-FEC is one iterative-demapping repeat-accumulate decoder of a satellite
+return-link hub demodulator. It takes 16QAM bursts of up to 512 symbols,
+demaps them with a-priori feedback from a rate-1/2 repeat-accumulate decoder
+of eight lanes, runs six outer iterations and returns the 1,024 payload bits
+a byte at a time. The block is built for sky130hd at 80 MHz, with ten
+`sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the five withdrawn
+512x32 macros of the earlier plan.
+
+![Placed layout](runs/layout.png)
+
+The design is **not signed off**. The RTL, the testbench, the constraints and
+the flow through placement are in place; clock trees, routing, GDS and the
+whole sign-off run are open.
+
+## Targets and results
+
+| Target (specification) | Result | Source |
+|---|---|---|
+| clk 12.5 ns, setup at ss with OCV | WNS +1.64 ns after placement, ideal clocks | run place-1, commit 139a703 |
+| pclk 25 ns, asynchronous to clk | placed, no failing path | run place-1 |
+| Hold at ss and ff | +0.15 ns after placement, ideal clocks | run place-1 |
+| Burst cycle count at most 7,800 | 6,886 | bench `+test=workload`, commit 5427fcb |
+| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench |
+| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32 | synthesis, run place-1 |
+| Outline 1.4:1 at 48% starting utilization | 2,630.28 x 1,879.52 um core (1.399:1), 47.98% | floorplan check, run place-1 |
+| Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check, run place-1 |
+| Signals on met1 to met4, grid on met4 and met5 | as planned up to placement | floorplan check, run place-1 |
+| Static IR drop at most 3% per rail | not yet measured | |
+| Planned size about 37,000 cells | 52,032 cells at synthesis | run place-1; the plan gives the reason |
+
+Macro timing at ss rests on the macro's typical view with a 10% derate, so
+every figure through a macro is an estimate.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `jalap_fec` |
+| `tb/` | top-level testbench, unit benches, simulation models of the SRAM and the clock-gate cell |
+| `model/` | bit-exact reference model, case generator, BER run |
+| `tests/cases/` | burst, multiplier and demapper vectors made by the model, deliberately broken test inputs |
+| `constraints/` | SDC for the func and shift modes |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages |
+| `scripts/` | memory latency, four-state and floorplan checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, memory map, review table, integration notes |
+| `runs/` | run table and run records |
+
+## Tools
+
+The project needs the machine's `signoff` command (version 1.6d), which is
+its sign-off: only SIGNOFF PASS counts as signed off. It also uses
+OpenROAD-flow-scripts and OpenROAD, Yosys with read_slang, Verilator 5.046,
+Icarus Verilog 13, KLayout, the sky130A PDK with its SRAM macros, and Python 3
+with NumPy.
+
+## Use
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the model's own tests, the testbench with coverage and mutants
+through `signoff run --only lock,design,bench,mutants,coverage`, the memory
+read-latency bench (and its broken copy, which must fail), the four-state
+reset simulation, and the flow through placement with the floorplan check
+and `signoff run --early` on the placed database.
+
+| Target | What it does |
+|---|---|
+| `make cases` | regenerate the test vectors from the model |
+| `make bench` | the testbench under `signoff` |
+| `make latency`, `make four-state` | the memory and reset checks |
+| `make flow-place` | synthesis, floorplan, power grid and placement |
+| `make signoff` | the whole sign-off run |
+
+## Open items
+
+- Scan insertion, clock trees, routing, GDS, the ECO stage and the hand-off
+  views are not built yet.
+- The mutant draw catches 22 of 30 in the first run; the control draw passes.
+- The locked limit `cells = 74000` is twice the specification's 37,000 cells;
+  it is listed in `signoff/pending`.
