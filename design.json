@@ -76,7 +76,8 @@
       "+test=reset_both",
       "+test=back_to_back",
       "+test=output_stall",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=transfer_cut"
     ]
   },
   "spec": "doc/plan.rst",

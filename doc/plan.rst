@@ -335,7 +335,10 @@ next burst's D(0) starts.
 
 The pclk side starts a transfer when CTRL is written, after its own reset,
 and while the clk side reports that it holds no committed configuration
-(after a clk reset). The clk side's status words travel the other way in a
+(after a clk reset). The request rises at the first pclk edge after
+the access that writes CTRL, so a prst_n that falls within 62.5 ns of the
+end of that access cuts the transfer and leaves the clk domain on its earlier
+configuration until the reset values arrive. The clk side's status words travel the other way in a
 continuous loop of transfers.
 
 Minimum reset length. A reset must be seen by the other domain and must let

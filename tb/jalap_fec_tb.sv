@@ -82,9 +82,13 @@ module jalap_fec_tb;
     localparam int ITERATION_MINIMUM = 1000;
     localparam int OVERLAP_ALLOWANCE = 600;
 
-    localparam real PCLK_PERIOD_NS = 25.0;
-    localparam real PCLK_PHASE_NS = 3.1;
+    // pclk runs 0.3% slow, so its edges sweep across the clk period during a
+    // run as they do between two oscillators. A fixed 2:1 ratio would give
+    // every crossing the same phase.
+    localparam real PCLK_PERIOD_NS = 25.075;
     localparam real RESET_MINIMUM_NS = 200.0;
+    localparam int PCLK_RESET_POINTS = 40;
+    localparam int PCLK_HOLD_CYCLES = 2500;
     localparam real STATUS_AGE_NS = 600.0;
 
     // REPORTING
@@ -135,8 +139,14 @@ module jalap_fec_tb;
     end
 
     initial begin
+        int phase_seed;
+        if (!$value$plusargs("seed=%d", phase_seed)) begin
+            phase_seed = 1;
+        end
         pclk = 1'b0;
-        #(PCLK_PHASE_NS);
+
+        // Phase from the seed
+        #(0.9 + 2.3 * (phase_seed % 5));
         forever begin
             #(PCLK_PERIOD_NS / 2.0);
             pclk = ~pclk;
@@ -228,6 +238,8 @@ module jalap_fec_tb;
 
     // RESETS
     int reset_epoch;
+    int clk_edges_after_release;
+    int pclk_edges_after_release;
     bit reset_checks;
     realtime clk_release_time;
     realtime pclk_release_time;
@@ -282,6 +294,7 @@ module jalap_fec_tb;
     task automatic clk_reset_end();
         rst_n = 1'b1;
         clk_release_time = $realtime;
+        clk_edges_after_release = 0;
     endtask
 
     task automatic pclk_reset_begin();
@@ -292,13 +305,29 @@ module jalap_fec_tb;
     task automatic pclk_reset_end();
         prst_n = 1'b1;
         pclk_release_time = $realtime;
+        pclk_edges_after_release = 0;
     endtask
 
     // RESET RULES
+    // Each reset releases through a two-flop synchronizer, so its domain is
+    // still in reset at the first clock edge after the pin rises. The rule
+    // looks at that edge alone, which stays true when the pin rises on an edge.
+    always @(posedge clk) begin
+        clk_edges_after_release++;
+    end
+
+    always @(posedge pclk) begin
+        pclk_edges_after_release++;
+    end
+
     always @(negedge clk) begin
         if (reset_checks && !rst_n) begin
             assert (!sym_ready && !dec_valid)
             else $error("sym_ready or dec_valid high while rst_n is low");
+        end
+        if (reset_checks && rst_n && clk_edges_after_release <= 1) begin
+            assert (!sym_ready && !dec_valid)
+            else $error("sym_ready or dec_valid high at the first clk edge after rst_n");
         end
     end
 
@@ -306,6 +335,10 @@ module jalap_fec_tb;
         if (reset_checks && !prst_n) begin
             assert (!apb_pready)
             else $error("apb_pready high while prst_n is low");
+        end
+        if (reset_checks && prst_n && pclk_edges_after_release <= 1) begin
+            assert (!apb_pready)
+            else $error("apb_pready high at the first pclk edge after prst_n");
         end
     end
 
@@ -509,6 +542,7 @@ module jalap_fec_tb;
 
     // APB MASTER
     realtime apb_free_time;
+    int apb_wait_states;   // of the last access
 
     task automatic apb_idle();
         logic [31:0] noise;
@@ -548,6 +582,7 @@ module jalap_fec_tb;
         if (waits > 2 || (waits != 0 && setup_time > pclk_release_time + 75.0)) begin
             fail($sformatf("APB access to %03h took %0d wait states", address, waits));
         end
+        apb_wait_states = waits;
         read_data = apb_prdata_seen;
         refused = apb_pslverr_seen;
         if (!write && refused && read_data != 0) begin
@@ -1067,6 +1102,11 @@ module jalap_fec_tb;
                 if (first_beat_cycles > 4) begin
                     fail($sformatf("first symbol after rst_n waited %0d clk edges", first_beat_cycles));
                 end
+                // Two synchronizer edges, then the sym_ready register
+                if (first_beat_cycles < 4) begin
+                    fail($sformatf("first symbol after rst_n accepted at clk edge %0d, inside the reset",
+                                   first_beat_cycles));
+                end
             end
         join
         #1;
@@ -1165,19 +1205,37 @@ module jalap_fec_tb;
         check_status(ADDRESS_FRAMING, 32'd0, "FRAMING after prst_n");
         check_status(ADDRESS_STATUS, STATUS_COMMITTED, "STATUS after prst_n");
 
-        // Minimum prst_n and a write in the first cycle after it
+        // Minimum prst_n and a write in the first cycle after it. The register
+        // file stays in reset for two pclk cycles, so the write waits exactly two.
         pclk_step();
         pclk_reset_begin();
-        #(RESET_MINIMUM_NS);
+        repeat (8) pclk_step();
         pclk_reset_end();
         apb_free_time = $realtime;
         write_ctrl(32'h001);
+        if (apb_wait_states != 2) begin
+            fail($sformatf("write in the first pclk cycle after prst_n had %0d wait states, expected 2",
+                           apb_wait_states));
+        end
         check_register(ADDRESS_CTRL, 32'h001, "CTRL after a write right after prst_n");
         wait_config(32'h001);
         send_case(CASE_ITERATIONS_1);
         wait_drained("after minimum prst_n");
+
+        // Minimum prst_n at random points of the status loop
+        for (int i = 0; i < PCLK_RESET_POINTS; i++) begin
+            #(0.1 * random_below(3000));
+            pclk_reset_begin();
+            #(RESET_MINIMUM_NS + 0.1 * random_below(250));
+            pclk_reset_end();
+            check_status(ADDRESS_STATUS, STATUS_COMMITTED, "STATUS after a minimum prst_n");
+            check_status(ADDRESS_BURSTS, 32'(bursts_since_reset), "BURSTS after a minimum prst_n");
+        end
+        wait_settled();
+        check_status(ADDRESS_CONFIG, CTRL_RESET, "CONFIG after minimum prst_n");
         $display("checked: prst_n during a decode with an access open, reset values, decoding continued");
         $display("checked: next burst on the reset configuration, minimum prst_n and an immediate write");
+        $display("checked: status reads after %0d minimum prst_n at random points", PCLK_RESET_POINTS);
     endtask
 
     // RESETS AT MINIMUM LENGTH
@@ -1219,6 +1277,7 @@ module jalap_fec_tb;
         int delay;
         realtime offset;
         int points;
+        int release_cycle;
 
         // From random traffic
         for (kind = 0; kind < 3; kind++) begin
@@ -1252,6 +1311,29 @@ module jalap_fec_tb;
             burst_after_reset(kind, kind == 0 ? 32'h001 : CTRL_RESET);
         end
 
+        // rst_n inside prst_n. The burst has no configuration to start with
+        // until the reset values arrive after prst_n, so it cannot finish
+        // sooner than a six-iteration decode after that.
+        write_ctrl(32'h001);
+        wait_config(32'h001);
+        pclk_reset_begin();
+        repeat (2) pclk_step();
+        minimum_reset(0);
+        timing_checks = 1'b0;
+        send_case(CASE_SHORT_1);
+        wait_cycles(PCLK_HOLD_CYCLES);
+        if (expected_queue.size() != 1 || output_byte != 0) begin
+            fail("a burst decoded before any configuration reached the clk domain");
+        end
+        release_cycle = cycle;
+        pclk_reset_end();
+        wait_drained("burst held by prst_n");
+        if (previous_last_cycle - release_cycle < latency_floor(6)) begin
+            fail($sformatf("burst held by prst_n ended %0d cycles after prst_n, less than %0d for six iterations",
+                           previous_last_cycle - release_cycle, latency_floor(6)));
+        end
+        burst_after_reset(1, CTRL_RESET);
+
         // Across a configuration transfer
         points = 15;
         for (int point = 0; point < points; point++) begin
@@ -1262,10 +1344,12 @@ module jalap_fec_tb;
             offset = 0.3 + 17.3 * point;
             #(offset);
             minimum_reset(kind);
+            allowed_configs = '{32'h106, 32'h001, CTRL_RESET};
             burst_after_reset(kind, kind == 0 ? 32'h001 : CTRL_RESET);
         end
         $display("checked: minimum resets of each kind in random traffic and at %0d offsets after a CTRL write",
                  points);
+        $display("checked: a burst after rst_n waits for prst_n to end, CONFIG never a mix of two writes");
     endtask
 
     // BACK TO BACK
@@ -1335,6 +1419,28 @@ module jalap_fec_tb;
         $display("checked: scale words 1FFFF, 20000 and 0, samples of -128 and 127, three scales of one burst");
     endtask
 
+    task automatic test_transfer_cut();
+        int release_cycle;
+        for (int trial = 0; trial < 8; trial++) begin
+            write_ctrl(32'h106);
+            wait_config(32'h106);
+            timing_checks = 1'b0;
+            send_case(CASE_SNR_8DB);
+            while (expected_queue.size() == 0) clk_step();
+            wait_cycles(20);
+            write_ctrl(32'h001);
+            #(49.0 + 1.6 * trial);
+            pclk_reset_begin();
+            repeat (9) pclk_step();
+            pclk_reset_end();
+            release_cycle = cycle;
+            wait_drained("cut transfer");
+            $display("trial %0d: burst ended %0d cycles after prst_n", trial, previous_last_cycle - release_cycle);
+            if (previous_last_cycle - release_cycle < latency_floor(6)) begin
+                fail("the write cut by prst_n was committed");
+            end
+        end
+    endtask
     // RUN
     initial begin
         int seed;
@@ -1386,6 +1492,7 @@ module jalap_fec_tb;
             "back_to_back": test_back_to_back();
             "output_stall": test_output_stall();
             "extremes": test_extremes();
+            "transfer_cut": test_transfer_cut();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
