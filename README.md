@@ -29,6 +29,9 @@ whole sign-off run are open.
 | Signals on met1 to met4, grid on met4 and met5 | as planned up to placement | floorplan check, run place-1 |
 | Static IR drop at most 3% per rail | not yet measured | |
 | Planned size about 37,000 cells | 52,032 cells at synthesis | run place-1; the plan gives the reason |
+| Testbench, twelve runs bit-exact against the model | all pass, 16 s of simulation | `signoff --only bench`, commit of this README |
+| Coverage at least 90% of lines and branches | 100% lines, 99.2% branches | `signoff --only coverage` |
+| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff --only mutants` |
 
 Macro timing at ss rests on the macro's typical view with a 10% derate, so
 every figure through a macro is an estimate.
@@ -80,6 +83,13 @@ and `signoff run --early` on the placed database.
 
 - Scan insertion, clock trees, routing, GDS, the ECO stage and the hand-off
   views are not built yet.
-- The mutant draw catches 22 of 30 in the first run; the control draw passes.
+- Four mutants of the draw over all modules survive, and we found no check
+  at the ports that the specification supports for them: extra a-priori reads
+  whose data D(0) forces to zero (demapper), one window-buffer entry clocked
+  on the falling edge (its inputs are registers, so it captures the same
+  value), an acknowledge synchronizer stage without reset (any reset of the
+  specified length clocks it clear), and a sequencer flag that D always
+  outruns. Two control mutants survive for like reasons (a boundary-metric
+  load whose source is stable, an idle macro read).
 - The locked limit `cells = 74000` is twice the specification's 37,000 cells;
   it is listed in `signoff/pending`.
