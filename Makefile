@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/jalap_fec.toml
 
-.PHONY: all cases model-test ber bench mutants latency four-state ci signoff clean
+.PHONY: all cases model-test ber bench mutants latency four-state ci signoff handoff clean
 
 all: ci
 
@@ -39,8 +39,11 @@ include flow/flow.mk
 # CI
 ci: model-test mutants latency four-state flow-ci
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/jalap_fec
+# Rebuilds every stage that changed, to GDS, then the whole sign-off run and
+# the project's own checks
+signoff: flow-signoff
+
+handoff: flow-handoff
 
 clean:
 	rm -rf build/*

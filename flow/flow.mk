@@ -9,7 +9,8 @@ SRAM_VIEWS = $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 STAGE_COMMON = flow/settings.tcl flow/corners.tcl flow/parasitics.tcl flow/check_sdc.tcl \
                constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: flow-views flow-synth flow-floorplan flow-pdn flow-place flow-route-estimate flow-picture flow-ci flow-clean
+.PHONY: flow-views flow-synth flow-floorplan flow-pdn flow-place flow-route-estimate flow-picture flow-ci flow-clean \
+        flow-scan flow-cts flow-grt flow-route flow-final flow-gds flow-handoff flow-signoff
 
 flow-views: $(SRAM_VIEWS)
 flow-synth: $(FLOW_BUILD)/1_synth.v
@@ -17,7 +18,13 @@ flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-pdn: $(FLOW_BUILD)/3_pdn.odb
 flow-place: $(FLOW_BUILD)/4_place.odb
 flow-route-estimate: $(FLOW_BUILD)/reports/congestion.rpt
-flow-picture: $(FLOW_BUILD)/4_place.png
+flow-picture: $(FLOW_BUILD)/4_place.png $(FLOW_BUILD)/6_final.png
+flow-scan: $(FLOW_BUILD)/5_1_scan.odb
+flow-cts: $(FLOW_BUILD)/5_2_cts.odb
+flow-grt: $(FLOW_BUILD)/5_3_grt.odb
+flow-route: $(FLOW_BUILD)/5_4_route.odb
+flow-final: $(FLOW_BUILD)/6_final.odb
+flow-gds: $(FLOW_BUILD)/6_final.gds
 
 # VIEWS
 $(SRAM_VIEWS) &: flow/sram_views.tcl
@@ -40,14 +47,79 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(STAG
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/3_pdn.log flow/pdn.tcl
 
-$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/dont_use.tcl $(STAGE_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/4_place.log flow/place.tcl
+
+$(FLOW_BUILD)/5_1_scan.odb: $(FLOW_BUILD)/4_place.odb flow/scan.tcl flow/dont_use.tcl $(STAGE_COMMON)
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_1_scan.log flow/scan.tcl
+
+$(FLOW_BUILD)/5_2_cts.odb: $(FLOW_BUILD)/5_1_scan.odb flow/cts.tcl flow/dont_use.tcl $(STAGE_COMMON)
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_2_cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/5_3_grt.odb: $(FLOW_BUILD)/5_2_cts.odb flow/grt.tcl flow/dont_use.tcl $(STAGE_COMMON)
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_3_grt.log flow/grt.tcl
+
+$(FLOW_BUILD)/5_4_route.odb: $(FLOW_BUILD)/5_3_grt.odb flow/route.tcl flow/dont_use.tcl $(STAGE_COMMON)
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_route.log flow/route.tcl
+
+$(FLOW_BUILD)/5_4_route.spef: $(FLOW_BUILD)/5_4_route.odb flow/extract.tcl
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_extract.log flow/extract.tcl
+
+# ECO
+# The last timing fixes on the routed database. The stage runs every time
+# its input changes, and copies the database when nothing is left to fix.
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/5_4_route.odb $(FLOW_BUILD)/5_4_route.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/6_final.def $@
+
+# HAND-OFF
+# Parasitics come from the sign-off run's own extraction at each corner,
+# since the platform's extraction rules give one nominal corner only
+HANDOFF = build/handoff
+SIGNOFF_OUT = build/signoff/jalap_fec
+SIGNOFF_FLAGS ?=
+
+flow-handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb flow/abstract.tcl flow/timing_model.tcl
+	mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/jalap_fec.gds
+	cp $(FLOW_BUILD)/6_final.v $(HANDOFF)/jalap_fec.v
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/
+	for corner in slow fast; do \
+	    spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
+	    if [ -z "$$spef" ]; then echo "flow-handoff: no $$corner SPEF from a sign-off run"; exit 1; fi; \
+	    cp $$spef $(HANDOFF)/jalap_fec.$$corner.spef; \
+	done
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_abstract.log flow/abstract.tcl
+	CORNER=slow $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_slow.log flow/timing_model.tcl
+	CORNER=fast $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_fast.log flow/timing_model.tcl
+
+# SIGN-OFF
+# Every check runs, whatever failed before it, and the target fails at the
+# end if any did
+flow-signoff: $(FLOW_BUILD)/6_final.gds
+	status=0; \
+	signoff run signoff/jalap_fec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	scripts/scan_shift.sh || status=1; \
+	mkdir -p $(FLOW_BUILD)/cases; \
+	python3 tests/cases/cut_scan_chain.py $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt $(FLOW_BUILD)/cases/scan_cut.v && \
+	    ! scripts/scan_shift.sh $(FLOW_BUILD)/cases/scan_cut.v > $(FLOW_BUILD)/logs/scan_shift_cut.log 2>&1 && \
+	    grep -q '^BENCH FAIL: ' $(FLOW_BUILD)/logs/scan_shift_cut.log || status=1; \
+	scripts/four_state.sh || status=1; \
+	scripts/memory_latency.sh || status=1; \
+	scripts/macro_count.sh $(FLOW_BUILD)/6_final.v || status=1; \
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl || status=1; \
+	exit $$status
 
 $(FLOW_BUILD)/reports/congestion.rpt: $(FLOW_BUILD)/4_place.odb flow/route_estimate.tcl $(STAGE_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_route_estimate.log flow/route_estimate.tcl
 
 $(FLOW_BUILD)/4_place.png: $(FLOW_BUILD)/4_place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD) $(FLOW_BUILD)/4_place.def $@
+
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD) $(FLOW_BUILD)/6_final.def $@
 
 # CI
 # Synthesis through placement. Each stage stops on what it checks: the SDC

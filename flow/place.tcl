@@ -2,6 +2,7 @@ source flow/settings.tcl
 set_thread_count 4
 source flow/corners.tcl
 read_db $build_dir/3_pdn.odb
+source flow/dont_use.tcl
 source flow/parasitics.tcl
 source flow/check_sdc.tcl
 

@@ -1,5 +1,5 @@
 set design jalap_fec
-set build_dir build/flow
+set build_dir [expr {[info exists env(FLOW_BUILD)] ? $env(FLOW_BUILD) : "build/flow"}]
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set platform_dir $env(FLOW_HOME)/platforms/sky130hd
 set sram_views $build_dir/views
@@ -28,3 +28,21 @@ set grid_layers {met4 met5}
 set place_density 0.60
 set address_driver sky130_fd_sc_hd__buf_8
 set read_buffer sky130_fd_sc_hd__buf_2
+
+# CLOCK TREE AND REPAIR
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set setup_margin 0.05
+set hold_margin 0.1
+
+# GLOBAL ROUTE
+set grt_adjustment_met1 0.3
+set grt_adjustment_met2 0.15
+set grt_adjustment_met3 0.05
+set grt_adjustment_met4 0.05
+
+# DETAILED ROUTE AND FILL
+set route_threads 8
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set eco_hold_margin 0.05

@@ -1,5 +1,6 @@
 include = "signoff/jalap_fec.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -33,3 +34,9 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops and their chains are inserted on the placed database, after synthesis. The RTL ties scan_out low, and the flow rewires each to its chain's last flop."

@@ -1,0 +1,97 @@
+source flow/settings.tcl
+set_thread_count $route_threads
+source flow/corners.tcl
+read_db $build_dir/5_4_route.odb
+source flow/dont_use.tcl
+source flow/parasitics.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+
+# PARASITICS
+read_spef $build_dir/5_4_route.spef
+
+# Shift paths are judged too, so the test ports stay free
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: extracted setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+
+# REPAIR ROUND
+# Only new and resized cells may move, and only nets whose pins changed
+# lose their wires before the incremental routes
+if {$setup_before < 0 || $hold_before < 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched $net 1
+            }
+        }
+    }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+        -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    estimate_parasitics -global_routing
+    puts [format "eco: after the round, by global-route estimate, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+    puts "eco: nothing to repair"
+}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# FINAL VIEWS
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# REPORTS
+utl::redirectFileBegin $build_dir/reports/6_final_summary.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout
+utl::redirectFileEnd
