@@ -31,8 +31,12 @@ latency:
 	grep -qx 'BENCH FAIL' build/control/latency_bad.log
 	grep -q ': 2 to 2 edges' build/control/latency_bad.log
 
+# The copy with an unreset valid bit must leave dec_valid unknown
 four-state:
 	scripts/four_state.sh
+	mkdir -p build/control
+	scripts/four_state.sh tests/cases/four_state_bad/output_unit.sv > build/control/four_state_bad.log 2>&1 || true
+	grep -q 'FOUR STATE FAIL' build/control/four_state_bad.log
 
 include flow/flow.mk
 
