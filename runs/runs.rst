@@ -8,17 +8,17 @@ are at ss for setup and over both corners for hold, from the stage's own
 report (placement parasitics before routing). Overflow is the global
 router's total. Areas are the stage's design area.
 
-==========  ========  ===============================  ========  ====  ========  ========  =====  ==================
-Run         Commit    Stage reached                    WNS ns    TNS   Hold ns   Overflow  DRC    Area um2
-==========  ========  ===============================  ========  ====  ========  ========  =====  ==================
-place-1     139a703+  placement (rebuilt from RTL)     +1.63     0.00  +0.14     n/a       n/a    2,378,184 (48%)
-cts-1       f1d7d67+  global route, stopped GRT-0029   +0.60     0.00  +0.05     n/a       n/a    2,496,068 (50%)
-cts-2       f1d7d67+  tree, stopped on dont-use order  n/a       n/a   n/a       n/a       n/a    n/a
-cts-3       f1d7d67+  tree, macro pin on pclk, stopped +0.60     0.00  +0.05     n/a       n/a    2,496,058 (50%)
-grt-1       cae7588+  global route, repair stalled     +0.60     0.00  +0.05     125       n/a    2,496,058 (50%)
-route-1     cae7588+  antennas, stopped GRT-0232       +0.60     0.00  +0.05     92        n/a    2,496,058 (50%)
-route-2     cae7588+  running at the time of writing   n/a       n/a   n/a       n/a       n/a    n/a
-==========  ========  ===============================  ========  ====  ========  ========  =====  ==================
+==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
+Run         Commit    Stage reached                       WNS ns    TNS   Hold ns   Overflow  DRC    Area um2
+==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
+place-1     139a703+  placement (rebuilt from RTL)        +1.63     0.00  +0.14     n/a       n/a    2,378,184 (48%)
+cts-1       f1d7d67+  global route, stopped GRT-0029      +0.60     0.00  +0.05     n/a       n/a    2,496,068 (50%)
+cts-2       f1d7d67+  tree, stopped on dont-use order     n/a       n/a   n/a       n/a       n/a    n/a
+cts-3       f1d7d67+  tree, macro pin on pclk, stopped    +0.60     0.00  +0.05     n/a       n/a    2,496,058 (50%)
+grt-1       cae7588+  global route, repair stalled        +0.60     0.00  +0.05     125       n/a    2,496,058 (50%)
+route-1     cae7588+  antennas, stopped GRT-0232          +0.60     0.00  +0.05     92        n/a    2,496,058 (50%)
+route-2     e735fc3   global route, stopped unfinished    n/a       n/a   n/a       n/a       n/a    n/a
+==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
 
@@ -28,6 +28,7 @@ Records:
 * cts_macro_clock.rst: macro clock pins on the register tree
 * grt_congestion.rst: overflow at global route and repair there
 
-route-1 rebuilt the tree stage from the same scripts, and its slacks are
+route-1 rebuilt the tree stage from the same scripts,     and its slacks are
 the tree stage's, since the global-route stage never reported. route-2 is
 the same flow with antenna repair allowed the global route's overflow.
+* route_stopped.rst: the two routing runs that did not reach detailed routing

@@ -88,8 +88,10 @@ and `signoff run --early` on the placed database.
 
 ## Open items
 
-- Detailed routing, the ECO stage, GDS, the hand-off views and a whole
-  `make signoff` run have not finished, so no sign-off verdict exists for
+- No run has reached detailed routing: route-1 stopped in the global route
+  after antenna repair (GRT-0232) and route-2 was stopped unfinished
+  (`runs/route_stopped.rst`). Detailed routing, the ECO stage, GDS, the
+  hand-off views and a whole `make signoff` run have therefore not run, so no sign-off verdict exists for
   timing, layout, decks, power or IR drop, and nothing in those groups is
   claimed here.
 - Global routing leaves 92 overflows at the north edge of the channel pair
