@@ -18,6 +18,7 @@ cts-3       f1d7d67+  tree, macro pin on pclk, stopped    +0.60     0.00  +0.05 
 grt-1       cae7588+  global route, repair stalled        +0.60     0.00  +0.05     125       n/a    2,496,058 (50%)
 route-1     cae7588+  antennas, stopped GRT-0232          +0.60     0.00  +0.05     92        n/a    2,496,058 (50%)
 route-2     e735fc3   global route, stopped unfinished    n/a       n/a   n/a       n/a       n/a    n/a
+lanes-1     e735fc3+  tree, regions trial (estimate)      +0.06     n/a   +0.05     2,762     n/a    2,392,079 (48%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -32,3 +33,4 @@ route-1 rebuilt the tree stage from the same scripts,     and its slacks are
 the tree stage's, since the global-route stage never reported. route-2 is
 the same flow with antenna repair allowed the global route's overflow.
 * route_stopped.rst: the two routing runs that did not reach detailed routing
+* place_lane_regions.rst: lane groups held to their channels, not adopted (run lanes-1, place-lanes-1 in the record)

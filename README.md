@@ -98,8 +98,11 @@ and `signoff run --early` on the placed database.
   and at the symbol pair's dout1 edge. The placed logic crowds the north
   channel and the west of the band and leaves the south channel and the east
   of the band nearly empty (see the picture), against the plan's placement
-  of lanes 0 to 3 along the south channel. Guiding the lanes into their
-  channels is the next floorplan change.
+  of lanes 0 to 3 along the south channel. Holding the lane groups in
+  their channels (run place-lanes-1, `runs/place_lane_regions.rst`) made it
+  worse, 2,762 overflows over the channel pair and -0.80 ns placed, because
+  every lane talks to every other through the networks; the next try is a
+  soft blockage or lower density along the channel pair's north edge.
 - 94 pins break the 1.5 ns slew limit after placement, all on nets driven by
   tie cells; `repair_tie_fanout` in placement has not been run.
 - The clock source latency at ss is 5.59 ns, so the 5% derate acts on a
