@@ -38,8 +38,8 @@ The placement follows the plan's picture (place_lane_regions.png), but the
 lanes now stand on both sides of the channel pair. Every lane exchanges
 messages with every storage lane through the networks, and the backward
 check index goes to all eight window buffers, so these wires now cross the
-channel pair. Over the macros only met4 is free, and the estimate overflowed
-there::
+channel pair. The macros block the lower layers, and the estimate overflowed
+over them::
 
     met1            491832        177415           36.07%             4 /  1 / 1100
     met2            511538        176782           34.56%             1 /  5 / 1578
@@ -75,9 +75,9 @@ Hold WNS after the tree                +0.05 ns             +0.05 ns
 The estimates use the adjustments of flow/route_estimate.tcl (0.45, 0.35,
 0.1 and 0.1). The placement figures before are those of place-1, and the
 estimate was run again on its database for this table, giving 6 rather than
-the 4 of its first estimate. The tree figures before are those of route-1. The tree stage
-recovered setup to +0.06 ns and inserted 1,014 hold buffers, but the lanes'
-cross-band wires are the lasting cost.
+the 4 of its first estimate. The tree figures before are those of route-1.
+The tree stage recovered setup to +0.06 ns and inserted 1,014 hold buffers,
+but the lanes' cross-band wires are the lasting cost.
 
 We do not adopt the regions. The lanes want to stay together around the
 networks, so the overflow at ``chn_g1`` should be treated where it is, with
@@ -123,8 +123,11 @@ and after ``global_placement``, since the detailed placer stops on them::
 
 What was not checked:
 
-* Global route after the tree (0.3/0.15/0.05/0.05) was started and had not
-  finished when this record was written.
+* Global route after the tree (0.3, 0.15, 0.05 and 0.05) gave no figure.
+  Its first 50 extra iterations took about 20 minutes, against 6 for
+  route-1, and the router then took the non-default rule off
+  ``clknet_0_clk`` (GRT-0273) and began another 50. We stopped it there, so
+  there is no overflow to set against route-1's 92.
 * The DPL-0017 stop was not traced further. Exclusive regions, which would
   also keep repair and tree buffers out of the channels, were not tried.
 * Lanes held to their own channel one lane at a time, and the networks held
