@@ -23,10 +23,14 @@ set_max_delay 25.0 -ignore_clock_latency -from [get_ports prst_n]
 set_false_path -hold -from [get_ports prst_n]
 
 # TEST PORTS
-set scan_ports_in [get_ports {scan_in[*]}]
-set scan_ports_out [get_ports {scan_out[*]}]
-
-set_input_delay {*}$clk_outside -max 5.0 $scan_ports_in
-set_input_delay {*}$clk_outside -min 0.0 $scan_ports_in
-set_output_delay {*}$clk_outside -max 5.0 $scan_ports_out
-set_output_delay {*}$clk_outside -min 0.0 $scan_ports_out
+# Chains 0 to 6 hold clk flops and chain 7 the pclk flops, so each chain's
+# ports are timed against its own clock
+foreach chain {0 1 2 3 4 5 6 7} {
+    set outside [expr {$chain == 7 ? $pclk_outside : $clk_outside}]
+    set scan_port_in [get_ports "scan_in\[$chain\]"]
+    set scan_port_out [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$outside -max 5.0 $scan_port_in
+    set_input_delay {*}$outside -min 0.0 $scan_port_in
+    set_output_delay {*}$outside -max 5.0 $scan_port_out
+    set_output_delay {*}$outside -min 0.0 $scan_port_out
+}

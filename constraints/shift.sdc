@@ -21,10 +21,14 @@ set_input_delay {*}$pclk_outside -max 16.0 $pclk_reset
 set_input_delay {*}$pclk_outside -min 0.0 $pclk_reset
 
 # TEST PORTS
-set scan_ports_in [get_ports {scan_in[*]}]
-set scan_ports_out [get_ports {scan_out[*]}]
-
-set_input_delay {*}$clk_outside -max 16.0 $scan_ports_in
-set_input_delay {*}$clk_outside -min 0.0 $scan_ports_in
-set_output_delay {*}$clk_outside -max 16.0 $scan_ports_out
-set_output_delay {*}$clk_outside -min 0.0 $scan_ports_out
+# Chains 0 to 6 hold clk flops and chain 7 the pclk flops, so each chain's
+# ports are timed against its own clock
+foreach chain {0 1 2 3 4 5 6 7} {
+    set outside [expr {$chain == 7 ? $pclk_outside : $clk_outside}]
+    set scan_port_in [get_ports "scan_in\[$chain\]"]
+    set scan_port_out [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$outside -max 16.0 $scan_port_in
+    set_input_delay {*}$outside -min 0.0 $scan_port_in
+    set_output_delay {*}$outside -max 16.0 $scan_port_out
+    set_output_delay {*}$outside -min 0.0 $scan_port_out
+}
