@@ -25,6 +25,15 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $build_dir/4_1_global.odb
 
+# TIE CELLS
+# One tie cell drove many pins across the core and broke the slew limit,
+# so every load gets a tie cell of its own beside it
+foreach port {LO HI} {
+    set tie_cell [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0]
+    set tie_library [get_name [get_property $tie_cell library]]
+    repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/$port
+}
+
 # MACRO PIN DRIVERS
 # Each pin's driver goes 4 um out from the pin, on the side the pin faces
 proc beside_pin {iterm} {

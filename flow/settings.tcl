@@ -25,7 +25,10 @@ set clock_layers {met3 met4}
 set grid_layers {met4 met5}
 
 # PLACEMENT
-set place_density 0.60
+# Target density of global placement. The cells fill 23% of the free core,
+# and at 0.60 the placer packed them into a third of it, where the networks'
+# wires overflowed met2 and met3. PLACE_DENSITY overrides it for trials.
+set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.42}]
 set address_driver sky130_fd_sc_hd__buf_8
 set read_buffer sky130_fd_sc_hd__buf_2
 
