@@ -7,6 +7,19 @@ source flow/parasitics.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+# CLOCK WIRING RULE
+# The tree builder gives its nets a non-default rule. With it the global
+# router overflowed and then dropped the rule net by net, 50 iterations
+# each (run route-3); without it the same tree routes with no overflow.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "grt: $ndr_nets clock nets take the default wiring rule"
+
 # GLOBAL ROUTE
 # Lower layers keep room for pin access. Set here and not before placement,
 # since the placer reads them too and would inflate every cell.

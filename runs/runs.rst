@@ -21,6 +21,7 @@ route-2     e735fc3   global route, stopped unfinished    n/a       n/a   n/a   
 lanes-1     e735fc3+  tree, regions trial (estimate)      +0.06     n/a   +0.05     2,762     n/a    2,392,079 (48%)
 place-2     2d7f8f6+  placement at density 0.42           +1.79     0.00  +0.15     0 (est.)  n/a    2,380,498 (48%)
 place-3     2d7f8f6+  placement at density 0.34           +1.67     0.00  +0.09     stopped   n/a    2,382,325 (48%)
+route-3     452f793   global route, stopped in NDR loop   +0.82     0.00  +0.02     n/a       n/a    2,500,170 (51%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -37,3 +38,4 @@ the same flow with antenna repair allowed the global route's overflow.
 * route_stopped.rst: the two routing runs that did not reach detailed routing
 * place_lane_regions.rst: lane groups held to their channels, not adopted (run lanes-1, place-lanes-1 in the record)
 * place_density.rst: placement at densities 0.42 and 0.34, the first adopted (runs place-2, place-3)
+* grt_clock_rule.rst: the tree's non-default rule and global-route overflow (run route-3)

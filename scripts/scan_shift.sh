@@ -19,13 +19,19 @@ done
 
 # CELL MODELS
 # Yosys writes a model of every cell from the slow Liberty. It leaves out
-# the clock gate, whose model the bench brings.
+# the clock gate, whose model the bench brings; repair may have given a
+# gate another drive strength, and each size found gets a copy of the
+# model under its own name.
 gates=$(grep -ho 'sky130_fd_sc_hd__sdlclkp_[0-9]*' "$netlist" | sort -u)
-if [ "$gates" != "sky130_fd_sc_hd__sdlclkp_2" ]; then
-    echo "scan_shift: clock gates $gates, the bench models sky130_fd_sc_hd__sdlclkp_2 alone"
+if [ -z "$gates" ]; then
+    echo "scan_shift: no clock gate in $netlist"
     echo "BENCH FAIL"
     exit 1
 fi
+: > "$out/clock_gates.v"
+for gate in $gates; do
+    sed "s/sky130_fd_sc_hd__sdlclkp_2/$gate/" tb/models/sky130_fd_sc_hd__sdlclkp_2.sv >> "$out/clock_gates.v"
+done
 yosys -q -p "read_liberty -ignore_miss_func $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib; write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1
 
 # Taps and fill have no function and no Liberty model
@@ -49,7 +55,7 @@ if ! verilator --binary --timing -j 4 -O1 --x-assign unique --x-initial unique \
         -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
         --top-module scan_shift_tb -Mdir "$out/obj" \
         tb/unit/scan_shift_tb.sv "$out/netlist.v" "$out/cells.v" \
-        tb/models/sky130_fd_sc_hd__sdlclkp_2.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
+        "$out/clock_gates.v" tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv \
         > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     echo "scan_shift: the bench did not build"
