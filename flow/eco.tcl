@@ -17,19 +17,27 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts [format "eco: extracted setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: extracted setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
+    $setup_before $hold_before $electrical_before]
 
 # REPAIR ROUND
 # Only new and resized cells may move, and only nets whose pins changed
 # lose their wires before the incremental routes
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
 
     remove_fillers
+    set_global_routing_layer_adjustment met1 $grt_adjustment_met1
+    set_global_routing_layer_adjustment met2 $grt_adjustment_met2
+    set_global_routing_layer_adjustment met3 $grt_adjustment_met3
+    set_global_routing_layer_adjustment met4 $grt_adjustment_met4
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -67,14 +75,23 @@ if {$setup_before < 0 || $hold_before < 0} {
     puts "eco: [dict size $touched] nets rerouted"
 
     global_route -end_incremental
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    detailed_route \
         -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
+
+    # Rerouted long nets can break the antenna rules again
+    for {set round 1} {$round <= 3 && [check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt] > 0} {incr round} {
+        repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+        detailed_route \
+            -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
+    }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
 
     estimate_parasitics -global_routing
-    puts [format "eco: after the round, by global-route estimate, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+    puts [format "eco: after the round, by global-route estimate, setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
+        [sta::worst_slack -max] [sta::worst_slack -min] \
+        [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 } else {
     puts "eco: nothing to repair"
 }
