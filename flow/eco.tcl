@@ -1,7 +1,12 @@
 source flow/settings.tcl
 set_thread_count $route_threads
+
+# The stage runs in rounds, each from the database and extraction of the
+# round before: ECO_IN names the database read, ECO_OUT the one written
+set eco_in $env(ECO_IN)
+set eco_out $env(ECO_OUT)
 source flow/corners.tcl
-read_db $build_dir/5_4_route.odb
+read_db $build_dir/$eco_in.odb
 source flow/dont_use.tcl
 source flow/parasitics.tcl
 set ::clock_tree_built 1
@@ -10,7 +15,7 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
 # PARASITICS
-read_spef $build_dir/5_4_route.spef
+read_spef $build_dir/$eco_in.spef
 
 # Shift paths are judged too, so the test ports stay free
 unset_case_analysis [get_ports scan_en]
@@ -30,6 +35,55 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
 
+    # DRIVERS BY EXTRACTION
+    # Estimates give long nets about half their extracted wire capacitance
+    # (0.168 against 0.321 pF on a 1 mm net in lane 3, run route-4), so a
+    # repair on estimates misses most nets that break the slew or
+    # capacitance limit once extracted. The driver of each such net is sized
+    # up first, from the extracted figures: buffers and inverters to drive
+    # strength 8, other cells to the strongest of 2 and 4.
+    set electrical_report $build_dir/reports/${eco_out}_electrical_before.rpt
+    report_check_types -max_slew -max_capacitance -violators > $electrical_report
+    set drivers {}
+    set in [open $electrical_report]
+    foreach line [split [read $in] \n] {
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    close $in
+
+    set sized 0
+    set unsized {}
+    dict for {name cell} $drivers {
+        set master [get_property $cell ref_name]
+        if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_([0-9]+)$} $master -> function strength]
+            || [string match clk* $function] || [string match *lclkp $function]} {
+            lappend unsized $name
+            continue
+        }
+        set sizes [expr {$function in {buf inv} ? {8} : {4 2}}]
+        set done 0
+        foreach size $sizes {
+            if {$size <= $strength} break
+            if {[replace_cell $cell sky130_fd_sc_hd__${function}_$size]} {
+                incr sized
+                set done 1
+                break
+            }
+        }
+        if {!$done} {
+            lappend unsized $name
+        }
+    }
+    puts "eco: [dict size $drivers] drivers of nets over the limits by extraction, $sized sized up, [llength $unsized] left as they are"
+
     remove_fillers
     set_global_routing_layer_adjustment met1 $grt_adjustment_met1
     set_global_routing_layer_adjustment met2 $grt_adjustment_met2
@@ -37,7 +91,13 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     set_global_routing_layer_adjustment met4 $grt_adjustment_met4
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     global_route -start_incremental
-    repair_design
+
+    # Repair reads no extracted parasitics and would fall back to wire-load
+    # models, under which the first round saw 58 of the 848 slew and
+    # capacitance violations. Placement estimates with a margin take their
+    # place for the repairs, with 20% of margin on the limits.
+    estimate_parasitics -placement
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -76,13 +136,13 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
 
     global_route -end_incremental
     detailed_route \
-        -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
+        -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
 
     # Rerouted long nets can break the antenna rules again
-    for {set round 1} {$round <= 3 && [check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt] > 0} {incr round} {
+    for {set round 1} {$round <= 3 && [check_antennas -report_file $build_dir/reports/${eco_out}_antenna.rpt] > 0} {incr round} {
         repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
         detailed_route \
-            -output_drc $build_dir/reports/6_eco_drc.rpt -verbose 1
+            -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
     }
     filler_placement $fill_cells
     global_connect
@@ -99,12 +159,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # FINAL VIEWS
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_db $build_dir/$eco_out.odb
+write_def $build_dir/$eco_out.def
+write_verilog $build_dir/$eco_out.v
 
 # REPORTS
-utl::redirectFileBegin $build_dir/reports/6_final_summary.rpt
+utl::redirectFileBegin $build_dir/reports/${eco_out}_summary.rpt
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

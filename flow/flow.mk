@@ -63,16 +63,18 @@ $(FLOW_BUILD)/5_4_route.odb: $(FLOW_BUILD)/5_3_grt.odb flow/route.tcl flow/dont_
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_route.log flow/route.tcl
 
 $(FLOW_BUILD)/5_4_route.spef: $(FLOW_BUILD)/5_4_route.odb flow/extract.tcl
-	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_extract.log flow/extract.tcl
+	EXTRACT_IN=5_4_route $(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_extract.log flow/extract.tcl
 
 # ECO
-# The last timing fixes on the routed database. The stage runs every time
-# its input changes, and copies the database when nothing is left to fix.
+# The last fixes on the routed database, from its extraction. The stage
+# copies the database when nothing is left to fix. ECO_IN and ECO_OUT let a
+# further round start from an earlier one's database and extraction.
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/5_4_route.odb $(FLOW_BUILD)/5_4_route.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
-	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl
+	ECO_IN=5_4_route ECO_OUT=6_final $(OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(FLOW_BUILD)/6_final.def $@
+# GDS
+$(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@
 
 # HAND-OFF
 # Parasitics come from the sign-off run's own extraction at each corner,
