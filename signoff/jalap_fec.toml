@@ -40,6 +40,14 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# In operation the scan ports carry nothing, and the SDC gives them the
+# decoded output's budgets against their own chain's clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
