@@ -230,6 +230,11 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength 
     }
     filler_placement $fill_cells
     global_connect
+
+    # The tie-cell padding serves the legalizer. Antenna repair places its
+    # diodes without it, and check_placement would then stop on a diode
+    # beside a tie cell (run route-5), which the DRC deck judges instead.
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     check_placement -verbose
 
     estimate_parasitics -global_routing

@@ -88,13 +88,14 @@ flow-handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb flow/abstract.
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/jalap_fec.gds
 	cp $(FLOW_BUILD)/6_final.v $(HANDOFF)/jalap_fec.v
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/
-	for corner in slow fast; do \
-	    spef=$$(ls $(SIGNOFF_OUT)/parasitics/$$corner*.spef 2>/dev/null | head -1); \
-	    if [ -z "$$spef" ]; then echo "flow-handoff: no $$corner SPEF from a sign-off run"; exit 1; fi; \
-	    cp $$spef $(HANDOFF)/jalap_fec.$$corner.spef; \
+	for corner in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
+	    spef=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef; \
+	    if [ ! -f "$$spef" ]; then echo "flow-handoff: no $$spef from a sign-off run"; exit 1; fi; \
+	    cp $$spef $(HANDOFF)/jalap_fec.$${corner%%:*}.spef; \
 	done
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_abstract.log flow/abstract.tcl
 	CORNER=slow $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_slow.log flow/timing_model.tcl
+	CORNER=typical $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_typical.log flow/timing_model.tcl
 	CORNER=fast $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_fast.log flow/timing_model.tcl
 
 # SIGN-OFF

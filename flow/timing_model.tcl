@@ -4,7 +4,7 @@ set corner $env(CORNER)
 # Each corner is written in a session of its own. With both loaded, the
 # fast view takes the slow corner's clock-to-output and hides hold misses.
 set sc_lib_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set libraries {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib}
+set libraries {slow sky130_fd_sc_hd__ss_100C_1v60.lib typical sky130_fd_sc_hd__tt_025C_1v80.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib}
 read_liberty $sc_lib_dir/[dict get $libraries $corner]
 read_liberty $sram_views/${sram_master}_TT_1p8V_25C.lib
 read_db $build_dir/6_final.odb
