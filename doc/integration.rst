@@ -46,6 +46,12 @@ between them.
 
 In scan shift both clocks run at 40 ns.
 
+The scan ports are timed against their own chain's clock: ``scan_in[6:0]``
+and ``scan_out[6:0]`` against clk, ``scan_in[7]`` and ``scan_out[7]``
+against pclk, with 5.0 ns each way in operation and 16.0 ns in shift. In
+shift the reset pins are timed like data against their domain's clock, with
+16.0 ns each way.
+
 Resets
 ------
 
@@ -69,8 +75,8 @@ Hand-off views
 
 ``make handoff`` writes the GDS, a LEF abstract, Liberty timing views for
 the slow, typical and fast corners (each written in a session of its own),
-the final netlist, the SPEF of each corner and the SDC of both modes, all
-under ``build/handoff/``. The figures above come from placement. The views
+the final netlist, the SPEF of each corner from the sign-off run's own
+extraction and the SDC of both modes, all under ``build/handoff/``. The figures above come from placement. The views
 need a routed database, so they have not been written yet, and the README
 says which runs have reached which stage. Every timing figure through a
 macro rests on the macro's typical view with a 10% derate, so the slow and

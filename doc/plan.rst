@@ -424,3 +424,12 @@ after the 375 ps uncertainty, 5% OCV and a scan flop's clock-to-output
 accumulator recursions, the multiplier stages, the address streams into the
 edge macros' address pins (about 8.7 ns with 2.2 mm of wire) and the networks
 with their wires between lane groups.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5427fcb, the last commit that changes the RTL.
+The first routed database, the sign-off runs on it and the review table
+called for no RTL change. After the freeze, an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit message.
+

@@ -5,7 +5,7 @@ Each row is one run of the flow, named by the last stage that it
 reached. The commit is the one checked out when the run started; a plus
 sign marks flow scripts that were changed and not yet committed. Slacks
 are at ss for setup and over both corners for hold, from the stage's own
-report (placement parasitics before routing). Overflow is the global
+report (estimates before routing, the flow's extraction after it). Overflow is the global
 router's total. Areas are the stage's design area.
 
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
@@ -22,6 +22,8 @@ lanes-1     e735fc3+  tree, regions trial (estimate)      +0.06     n/a   +0.05 
 place-2     2d7f8f6+  placement at density 0.42           +1.79     0.00  +0.15     0 (est.)  n/a    2,380,498 (48%)
 place-3     2d7f8f6+  placement at density 0.34           +1.67     0.00  +0.09     stopped   n/a    2,382,325 (48%)
 route-3     452f793   global route, stopped in NDR loop   +0.82     0.00  +0.02     n/a       n/a    2,500,170 (51%)
+route-4     dea0867   routed, ECO round 6_0 (extracted)   +0.79     0.00  -0.12     0         0      2,514,169 (51%)
+route-5     c020c0c   ECO, stopped at check_placement     +0.79     0.00  -0.12     0         0      n/a
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -39,3 +41,4 @@ the same flow with antenna repair allowed the global route's overflow.
 * place_lane_regions.rst: lane groups held to their channels, not adopted (run lanes-1, place-lanes-1 in the record)
 * place_density.rst: placement at densities 0.42 and 0.34, the first adopted (runs place-2, place-3)
 * grt_clock_rule.rst: the tree's non-default rule and global-route overflow (run route-3)
+* route_first.rst: global and detailed routing, the ECO rounds and the sign-off run on round 6_0 (runs route-4, route-5)

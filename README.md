@@ -8,39 +8,51 @@ a byte at a time. The block is built for sky130hd at 80 MHz, with ten
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the five withdrawn
 512x32 macros of the earlier plan.
 
-![Placed layout, run place-1: cells in blue, macros in grey](runs/layout.png)
+![Routed layout, run route-6: cells in blue, macros in grey](runs/layout.png)
 
-The design is **not signed off**. The RTL, the testbench with coverage and
-mutants, the constraints and the flow through placement are closed and run in
-CI. Scan and the clock trees are built, and global routing runs with 92
-overflows left. Detailed routing, the ECO stage, the GDS, the hand-off views
-and the whole sign-off run are written as scripts and have not yet run to
-completion. The figures below come from commit 3c297fc (function) and from
-the runs listed in the run table (`runs/runs.rst`).
+The design is **not signed off**. The first whole sign-off run on a routed
+database (run signoff-1, on the GDS of run route-6, commit @@COMMIT@@) ended
+**@@VERDICT@@**: @@PASSED@@ checks passed, and @@FAILED@@ failed; each miss
+stands in `signoff/pending` with its figure. The RTL is frozen (see below).
+Figures in the table come from that run unless another source is named.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| clk 12.5 ns, setup at ss with OCV | WNS +0.60 ns after the clock tree (+1.63 ns placed, ideal clocks) | runs cts-3 and place-1 |
-| pclk 25 ns, asynchronous to clk | no failing path after the clock tree | run cts-3 |
-| Hold at ss and ff | +0.05 ns after the clock tree and hold repair | run cts-3 |
-| Global route on met1 to met4 | overflow 92 with lowered adjustments (125 in run grt-1) | `runs/grt_congestion.rst` |
-| Burst cycle count at most 7,800 | 6,886 | bench `+test=workload`, commit 5427fcb |
-| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench |
-| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32 | synthesis, run place-1 |
-| Outline 1.4:1 at 48% starting utilization | 2,630.28 x 1,879.52 um core (1.399:1), 47.98% | floorplan check, run place-1 |
-| Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check, run place-1 |
-| Signals on met1 to met4, grid on met4 and met5 | as planned up to placement | floorplan check, run place-1 |
-| Static IR drop at most 3% per rail | not yet measured | |
-| Planned size about 37,000 cells | 52,032 cells at synthesis (51,964 in the rebuild) | run place-1; the plan gives the reason |
-| Eight scan chains, clk and pclk apart | 7 clk chains of about 1,355 flops, 182 pclk flops on chain 7; shift simulation passes on all 8 | scan record (`runs/scan_insertion.rst`) |
-| Testbench, twelve runs bit-exact against the model | all pass, 16 s of simulation | `signoff --only bench`, commit 3c297fc |
-| Coverage at least 90% of lines and branches | 100% lines, 99.2% branches | `signoff --only coverage` |
-| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | `signoff --only mutants` |
+| clk 12.5 ns, setup at ss with 5% OCV, func | @@SETUP_SS@@ ns worst slack | signoff-1, slack |
+| Hold at ss, tt and ff, func | @@HOLD_FUNC@@ ns worst slack | signoff-1, slack |
+| Shift at 40 ns, setup and hold | @@SHIFT@@ | signoff-1, slack |
+| pclk 25 ns, asynchronous to clk | crossings listed and passing (78 crossings) | signoff-1, crossings |
+| Slew, capacitance, fanout | @@ELECTRICAL@@ | signoff-1, electrical |
+| Clock tree | @@CLOCKS@@ | signoff-1, clocks |
+| Signals on met1 to met4, grid on met4 and met5 | routed with 0 router violations, @@WIRE@@ um of wire, nothing on met5 | signoff-1, routing |
+| DRC and LVS | @@DECKS@@ | signoff-1, drc and lvs |
+| Antenna rules | @@ANTENNA@@ | signoff-1, antenna |
+| Static IR drop at most 3% per rail | @@IR@@ % at @@POWER@@ mW (grid fed over its met5 pins; macros at 5 mW each) | signoff-1, power and ir |
+| Burst cycle count at most 7,800 | 6,886 | signoff-1, bench and goals |
+| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, make signoff |
+| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, make signoff |
+| Outline 1.4:1 at 48% starting utilization | 2,630.28 x 1,879.52 um core (1.399:1), 47.98% at the floorplan, @@UTIL@@% routed | floorplan check and signoff-1, placement |
+| Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check on the final database |
+| Planned size about 37,000 cells | 51,954 cells at synthesis, @@PLACED@@ placed with scan, tree, repair and diodes | signoff-1, size and placement; the plan gives the reason |
+| Eight scan chains, clk and pclk apart | 7 clk chains of 1,352 to 1,357 flops, 182 pclk flops on chain 7; shift simulation @@SCAN@@ on the final netlist | scan shift script, make signoff |
+| Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | signoff-1, bench and gatesim |
+| Coverage at least 90% of lines and branches | 100% lines, 99.2% branches | signoff-1, coverage |
+| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | signoff-1, mutants |
+| Equivalence of the final netlist | with the synthesised netlist proved; with the RTL proved but for 48 of 29,796 points, which rest on random runs | signoff-1, equiv and rtl |
 
-Macro timing at ss rests on the macro's typical view with a 10% derate, so
-every figure through a macro is an estimate.
+Macro timing rests on the macro's typical view with a 10% derate, and its
+power on the 5 mW per macro of the specification, so every figure through a
+macro is an estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit 5427fcb, the last to change `rtl/`, declared in
+commit @@FREEZE@@. The routed timing, the sign-off runs and the review table
+called for no RTL change: every miss above lies in the layout. From here on,
+an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit message.
 
 ## Layout of the repository
 
@@ -71,12 +83,13 @@ The test command, which CI runs, is
 
     make ci
 
-It takes about 40 minutes on this machine, over the 20 minutes aimed at,
-mostly in placement. It runs the model's own tests, the testbench with coverage and mutants
-through `signoff run --only lock,design,bench,mutants,coverage`, the memory
+It took about 25 minutes on this machine from a clean clone (commit
+9280117), over the 20 minutes aimed at, mostly in placement. It runs the
+model's own tests, the testbench with coverage and mutants through
+`signoff run --only lock,design,bench,coverage,mutants`, the memory
 read-latency bench (and its broken copy, which must fail), the four-state
-reset simulation, and the flow through placement with the floorplan check
-and `signoff run --early` on the placed database.
+reset simulation (and its broken copy), and the flow through placement with
+the floorplan check and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
@@ -84,37 +97,14 @@ and `signoff run --early` on the placed database.
 | `make bench` | the testbench under `signoff` |
 | `make latency`, `make four-state` | the memory and reset checks |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
-| `make signoff` | the whole sign-off run |
+| `make flow-gds` | scan, clock trees, global and detailed routing, extraction, ECO and GDS |
+| `make signoff` | everything above from a clean build, then `signoff run` in both modes at every corner, the scan shift simulation (and a cut chain, which must fail), the four-state and memory checks, the macro count and the floorplan check on the final database |
+| `make handoff` | GDS, LEF abstract, Liberty views for ss, tt and ff (one session each), netlist, SPEF of each corner from the sign-off run, SDC of both modes, in `build/handoff/` |
+
+`make signoff` takes about @@SIGNOFF_TIME@@ on this machine: about 2 hours
+for the flow to GDS with 4 and 8 threads, and about an hour for the
+sign-off run, most of it in DRC.
 
 ## Open items
 
-- No run has reached detailed routing: route-1 stopped in the global route
-  after antenna repair (GRT-0232) and route-2 was stopped unfinished
-  (`runs/route_stopped.rst`). Detailed routing, the ECO stage, GDS, the
-  hand-off views and a whole `make signoff` run have therefore not run, so no sign-off verdict exists for
-  timing, layout, decks, power or IR drop, and nothing in those groups is
-  claimed here.
-- Global routing leaves 92 overflows at the north edge of the channel pair
-  and at the symbol pair's dout1 edge. The placed logic crowds the north
-  channel and the west of the band and leaves the south channel and the east
-  of the band nearly empty (see the picture), against the plan's placement
-  of lanes 0 to 3 along the south channel. Holding the lane groups in
-  their channels (run place-lanes-1, `runs/place_lane_regions.rst`) made it
-  worse, 2,762 overflows over the channel pair and -0.80 ns placed, because
-  every lane talks to every other through the networks; the next try is a
-  soft blockage or lower density along the channel pair's north edge.
-- 94 pins break the 1.5 ns slew limit after placement, all on nets driven by
-  tie cells; `repair_tie_fanout` in placement has not been run.
-- The clock source latency at ss is 5.59 ns, so the 5% derate acts on a
-  large base, and the clk1 pins of edg0_hi, edg1_hi and apr_g1 are 250 to
-  580 um from the leaf flops that clock them.
-- Four mutants of the draw over all modules survive, and we found no check
-  at the ports that the specification supports for them: extra a-priori reads
-  whose data D(0) forces to zero (demapper), one window-buffer entry clocked
-  on the falling edge (its inputs are registers, so it captures the same
-  value), an acknowledge synchronizer stage without reset (any reset of the
-  specified length clocks it clear), and a sequencer flag that D always
-  outruns. Two control mutants survive for like reasons (a boundary-metric
-  load whose source is stable, an idle macro read).
-- The locked limit `cells = 74000` is twice the specification's 37,000 cells;
-  it is listed in `signoff/pending`.
+@@OPEN@@
