@@ -8,39 +8,41 @@ a byte at a time. The block is built for sky130hd at 80 MHz, with ten
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the five withdrawn
 512x32 macros of the earlier plan.
 
-![Routed layout, run route-6: cells in blue, macros in grey](runs/layout.png)
+![Placed layout, run place-2: cells in blue, macros in grey](runs/place_density.png)
 
 The design is **not signed off**. The first whole sign-off run on a routed
-database (run signoff-1, on the GDS of run route-6, commit @@COMMIT@@) ended
-**@@VERDICT@@**: @@PASSED@@ checks passed, and @@FAILED@@ failed; each miss
-stands in `signoff/pending` with its figure. The RTL is frozen (see below).
+database (run signoff-0, on ECO round 6_0 of run route-4, commit 3bcec1f)
+ended **SIGNOFF FAIL**: 25 checks passed, and slack, clocks, electrical,
+sdc and record failed (`runs/route_first.rst`). The ECO stage and the
+configuration have since been changed for each of those misses, and the run
+on their database (route-6) is under way. The RTL is frozen (see below).
 Figures in the table come from that run unless another source is named.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| clk 12.5 ns, setup at ss with 5% OCV, func | @@SETUP_SS@@ ns worst slack | signoff-1, slack |
-| Hold at ss, tt and ff, func | @@HOLD_FUNC@@ ns worst slack | signoff-1, slack |
-| Shift at 40 ns, setup and hold | @@SHIFT@@ | signoff-1, slack |
-| pclk 25 ns, asynchronous to clk | crossings listed and passing (78 crossings) | signoff-1, crossings |
-| Slew, capacitance, fanout | @@ELECTRICAL@@ | signoff-1, electrical |
-| Clock tree | @@CLOCKS@@ | signoff-1, clocks |
-| Signals on met1 to met4, grid on met4 and met5 | routed with 0 router violations, @@WIRE@@ um of wire, nothing on met5 | signoff-1, routing |
-| DRC and LVS | @@DECKS@@ | signoff-1, drc and lvs |
-| Antenna rules | @@ANTENNA@@ | signoff-1, antenna |
-| Static IR drop at most 3% per rail | @@IR@@ % at @@POWER@@ mW (grid fed over its met5 pins; macros at 5 mW each) | signoff-1, power and ir |
-| Burst cycle count at most 7,800 | 6,886 | signoff-1, bench and goals |
+| clk 12.5 ns, setup at ss with 5% OCV, func | +0.566 ns worst slack | signoff-0, slack |
+| Hold at ss, tt and ff, func | +0.059 ns worst slack | signoff-0, slack |
+| Shift at 40 ns, setup and hold | setup +10.32 ns; removal from the reset pins to their synchronizers -0.891 ns at ss | signoff-0, slack |
+| pclk 25 ns, asynchronous to clk | crossings listed and passing (78 crossings) | signoff-0, crossings |
+| Slew, capacitance, fanout | 566 slew misses at ss (worst 2.357 ns against 1.5), 26 capacitance misses (worst 56.96 fF against 27.56), scan_in[7] without a port buffer | signoff-0, electrical |
+| Clock tree | port skew 0.674 ns against 0.5 (2 of 191 port registers); clock slew 373.72 ps against 150 at tt on 2 pins | signoff-0, clocks |
+| Signals on met1 to met4, grid on met4 and met5 | routed with 0 router violations, 2,784,880 um of wire, nothing on met5 | signoff-0, routing |
+| DRC and LVS | DRC 0 markers (kit's deck); LVS clean, SRAMs as black boxes | signoff-0, drc and lvs |
+| Antenna rules | no violation by check_antennas | signoff-0, antenna |
+| Static IR drop at most 3% per rail | 0.04 % at 121.1 mW (grid fed over its met5 pins; macros at 5 mW each) | signoff-0, power and ir |
+| Burst cycle count at most 7,800 | 6,886 | signoff-0, bench and goals |
 | Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, make signoff |
 | No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, make signoff |
-| Outline 1.4:1 at 48% starting utilization | 2,630.28 x 1,879.52 um core (1.399:1), 47.98% at the floorplan, @@UTIL@@% routed | floorplan check and signoff-1, placement |
+| Outline 1.4:1 at 48% starting utilization | 2,630.28 x 1,879.52 um core (1.399:1), 47.98% at the floorplan, 50.9% routed | floorplan check and signoff-0, placement |
 | Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check on the final database |
-| Planned size about 37,000 cells | 51,954 cells at synthesis, @@PLACED@@ placed with scan, tree, repair and diodes | signoff-1, size and placement; the plan gives the reason |
-| Eight scan chains, clk and pclk apart | 7 clk chains of 1,352 to 1,357 flops, 182 pclk flops on chain 7; shift simulation @@SCAN@@ on the final netlist | scan shift script, make signoff |
-| Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | signoff-1, bench and gatesim |
-| Coverage at least 90% of lines and branches | 100% lines, 99.2% branches | signoff-1, coverage |
-| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | signoff-1, mutants |
-| Equivalence of the final netlist | with the synthesised netlist proved; with the RTL proved but for 48 of 29,796 points, which rest on random runs | signoff-1, equiv and rtl |
+| Planned size about 37,000 cells | 51,954 cells at synthesis, 62,418 placed with scan, tree, repair and diodes | signoff-0, size and placement; the plan gives the reason |
+| Eight scan chains, clk and pclk apart | 7 clk chains of 1,352 to 1,357 flops, 182 pclk flops on chain 7; shift simulation passing on the tree stage's netlist; not yet run on the final netlist | scan shift script, make signoff |
+| Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | signoff-0, bench and gatesim |
+| Coverage at least 90% of lines and branches | 100% lines, 99.2% branches | signoff-0, coverage |
+| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | signoff-0, mutants |
+| Equivalence of the final netlist | with the synthesised netlist proved; with the RTL proved but for 48 of 29,796 points, which rest on random runs | signoff-0, equiv and rtl |
 
 Macro timing rests on the macro's typical view with a 10% derate, and its
 power on the 5 mW per macro of the specification, so every figure through a
@@ -49,7 +51,7 @@ macro is an estimate.
 ## RTL freeze
 
 The RTL is frozen at commit 5427fcb, the last to change `rtl/`, declared in
-commit @@FREEZE@@. The routed timing, the sign-off runs and the review table
+commit 6e4d048. The routed timing, the sign-off runs and the review table
 called for no RTL change: every miss above lies in the layout. From here on,
 an RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message.
@@ -101,10 +103,26 @@ the floorplan check and `signoff run --early` on the placed database.
 | `make signoff` | everything above from a clean build, then `signoff run` in both modes at every corner, the scan shift simulation (and a cut chain, which must fail), the four-state and memory checks, the macro count and the floorplan check on the final database |
 | `make handoff` | GDS, LEF abstract, Liberty views for ss, tt and ff (one session each), netlist, SPEF of each corner from the sign-off run, SDC of both modes, in `build/handoff/` |
 
-`make signoff` takes about @@SIGNOFF_TIME@@ on this machine: about 2 hours
+`make signoff` takes about 3 hours on this machine: about 2 hours
 for the flow to GDS with 4 and 8 threads, and about an hour for the
 sign-off run, most of it in DRC.
 
 ## Open items
 
-@@OPEN@@
+- The run on the final ECO database (route-6) and its sign-off run are under
+  way; their figures will replace those of run signoff-0 above.
+- Clock skew at the ports (0.674 ns against 0.5 at ss) and clock slew at tt
+  (373.72 ps against 150 on two pins behind a clock gate) have no fix yet.
+- Four mutants of the draw over all modules survive, and we found no check
+  at the ports that the specification supports for them: extra a-priori reads
+  whose data D(0) forces to zero (demapper), one window-buffer entry clocked
+  on the falling edge (its inputs are registers, so it captures the same
+  value), an acknowledge synchronizer stage without reset (any reset of the
+  specified length clocks it clear), and a sequencer flag that D always
+  outruns. Two control mutants survive for like reasons (a boundary-metric
+  load whose source is stable, an idle macro read).
+- The locked limit `cells = 74000` is twice the specification's 37,000 cells;
+  it is listed in `signoff/pending`.
+- IR drop is judged with the grid fed over all its met5 pins, as the block's
+  pins; the parent's real feed points are not known here.
+- CI takes about 25 minutes, over the 20 aimed at.
