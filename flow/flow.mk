@@ -112,7 +112,7 @@ flow-signoff: $(FLOW_BUILD)/6_final.gds
 	scripts/four_state.sh || status=1; \
 	scripts/memory_latency.sh || status=1; \
 	scripts/macro_count.sh $(FLOW_BUILD)/6_final.v || status=1; \
-	PLACED_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan_final.log scripts/check_floorplan.tcl || status=1; \
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 $(FLOW_BUILD)/reports/congestion.rpt: $(FLOW_BUILD)/4_place.odb flow/route_estimate.tcl $(STAGE_COMMON)

@@ -24,6 +24,7 @@ place-3     2d7f8f6+  placement at density 0.34           +1.67     0.00  +0.09 
 route-3     452f793   global route, stopped in NDR loop   +0.82     0.00  +0.02     n/a       n/a    2,500,170 (51%)
 route-4     dea0867   routed, ECO round 6_0 (extracted)   +0.79     0.00  -0.12     0         0      2,514,169 (51%)
 route-5     c020c0c   ECO, stopped at check_placement     +0.79     0.00  -0.12     0         0      n/a
+route-6     d416ff6   ECO and GDS, signoff-1              +0.83     0.00  +0.02     0         0      2,516,919 (51%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -42,3 +43,4 @@ the same flow with antenna repair allowed the global route's overflow.
 * place_density.rst: placement at densities 0.42 and 0.34, the first adopted (runs place-2, place-3)
 * grt_clock_rule.rst: the tree's non-default rule and global-route overflow (run route-3)
 * route_first.rst: global and detailed routing, the ECO rounds and the sign-off run on round 6_0 (runs route-4, route-5)
+* signoff_first.rst: the final ECO round and the first whole sign-off run (runs route-6, signoff-1)
