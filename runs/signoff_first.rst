@@ -34,8 +34,11 @@ Sign-off
 
 in 50 minutes, DRC the longest at 2,605 s. The two pending rows for the
 misses were written while the run went on, after it had read the list, so
-it gave FAIL and not OPEN; a second run of electrical and clocks alone
-(``--out build/signoff/pending_check``) judges them against the list.
+it gave FAIL and not OPEN. A second run of electrical and clocks alone
+(``signoff run --only electrical,clocks``) on the same database, with the
+rows in place, gave both as OPEN with the same figures::
+
+    SIGNOFF PARTIAL jalap_fec (not signed off): 0 passed; open: clocks, electrical
 
 ========================  =======================  ============================
 Figure                    signoff-0 (round 6_0)    signoff-1 (route-6)

@@ -16,7 +16,8 @@ commit d416ff6) ended **SIGNOFF FAIL**: 27 checks passed, among them slack
 in both modes at every corner, DRC, LVS, antenna, routing, power and IR
 drop, and two failed, electrical (245 slew and 11 capacitance misses at ss)
 and clocks (port skew and clock slew on two registers each). Both misses
-stand in `signoff/pending` with their figures (`runs/signoff_first.rst`).
+stand in `signoff/pending` with their figures, and a run of those two
+checks alone against that list gives them as OPEN (`runs/signoff_first.rst`).
 The project's own scripts in that run passed, except the floorplan check,
 which was run on the final database by mistake and is now run on the placed
 one, where it passes. The RTL is frozen (see below). Figures in the table
