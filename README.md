@@ -92,8 +92,8 @@ The test command, which CI runs, is
 
     make ci
 
-It took about 25 minutes on this machine from a clean clone (commit
-9280117), over the 20 minutes aimed at, mostly in placement. It runs the
+It took 25 to 30 minutes on this machine from a clean clone (commits
+9280117 and 17180f9), over the 20 minutes aimed at, mostly in placement. It runs the
 model's own tests, the testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
 read-latency bench (and its broken copy, which must fail), the four-state
@@ -144,4 +144,4 @@ about 50 minutes, most of it in DRC.
   it is listed in `signoff/pending`.
 - IR drop is judged with the grid fed over all its met5 pins, as the block's
   pins; the parent's real feed points are not known here.
-- CI takes about 25 minutes, over the 20 aimed at.
+- CI takes 25 to 30 minutes, over the 20 aimed at.
