@@ -15,7 +15,9 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
 # PARASITICS
-read_spef $build_dir/$eco_in.spef
+# The kit's maximum rules at the slow corner and minimum rules at the fast
+read_spef -corner slow $build_dir/$eco_in.slow.spef
+read_spef -corner fast $build_dir/$eco_in.fast.spef
 
 # Shift paths are judged too, so the test ports stay free
 unset_case_analysis [get_ports scan_en]
@@ -27,30 +29,61 @@ puts [format "eco: extracted setup %.3f ns, hold %.3f ns, %d slew and capacitanc
     $setup_before $hold_before $electrical_before]
 
 # WHAT THE EXTRACTION SHOWS
-# Pins over the slew or capacitance limit, with their nets' drivers, and
-# macro outputs among them
-set electrical_report $build_dir/reports/${eco_out}_electrical_before.rpt
-report_check_types -max_slew -max_capacitance -violators > $electrical_report
-set drivers {}
-set macro_outputs {}
-set in [open $electrical_report]
-foreach line [split [read $in] \n] {
-    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        set cell [get_cells -of_objects $driver]
-        if {[string match sky130_sram_* [get_property $cell ref_name]]} {
-            dict set macro_outputs [get_full_name $driver] 1
-        } else {
-            dict set drivers [get_full_name $cell] $cell
+# Pins over the slew or capacitance limit: the cells that drive their
+# nets, and macro outputs among the drivers. Clock nets are left to the
+# clock section below.
+proc electrical_drivers {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set drivers {}
+    set macro_outputs {}
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {[string match sky130_sram_* [get_property $cell ref_name]]} {
+                dict set macro_outputs [get_full_name $driver] 1
+            } else {
+                dict set drivers [get_full_name $cell] $cell
+            }
         }
     }
+    close $in
+    return [list $drivers [dict keys $macro_outputs]]
 }
-close $in
-set macro_outputs [dict keys $macro_outputs]
+
+# The next drive strength of a cell's own function, or of a plain buffer
+# for a clock buffer that drives data. Empty where none is left.
+proc next_size {master} {
+    if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_([0-9]+)$} $master -> function strength]} {
+        return ""
+    }
+    if {[string match *lclkp $function] || [string match dly* $function] || [string match clkdly* $function]} {
+        return ""
+    }
+    if {$function eq "clkbuf"} {
+        set function buf
+        incr strength -1
+    }
+    set sizes {}
+    foreach lib_cell [get_lib_cells -quiet */sky130_fd_sc_hd__${function}_*] {
+        if {[regexp "^sky130_fd_sc_hd__${function}_(\\d+)\$" [get_name $lib_cell] -> size] && ![get_property $lib_cell dont_use]} {
+            lappend sizes $size
+        }
+    }
+    foreach size [lsort -integer -unique $sizes] {
+        if {$size > $strength} {
+            return sky130_fd_sc_hd__${function}_$size
+        }
+    }
+    return ""
+}
+
+lassign [electrical_drivers $build_dir/reports/${eco_out}_electrical_before.rpt] drivers macro_outputs
 
 # Input ports whose net reaches a cell other than a buffer, a delay cell or
 # an antenna diode
@@ -66,14 +99,101 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# CLOCK SINKS ON TRUNK NETS
+# The tree builder left a few registers on nets that drive four or more of
+# its buffers. Such a net's slew at the typical corner (374 ps on
+# sequencer.d_scale[11], run signoff-1) is over the clock slew limit of the
+# specification at the register, where the leaf nets stay under it.
+set trunk_sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match *__clkbuf_* [$master getName]]} {
+            incr buffers
+        } elseif {[$master isSequential] || [string match *lclkp* [$master getName]]} {
+            lappend registers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    if {$buffers >= 4 && [llength $registers]} {
+        dict set trunk_sinks [$net getName] $registers
+    }
+}
+
+# PORT REGISTERS
+# The registers that inputs reach and that drive outputs, scan ports among
+# them, and the clock arrival at each, at the slow corner. The
+# specification bounds their spread about the mean of each clock (port
+# skew); run signoff-1 found one 0.674 ns early and one 0.64 ns late. Those
+# more than 0.4 ns early get a delay cell at the clock pin; those more than
+# 0.4 ns late take their clock from the net ahead of their leaf buffer.
+set port_inputs [get_ports {sym_* dec_ready apb_p* scan_in*}]
+set port_outputs [get_ports {sym_ready dec_valid dec_last dec_data* apb_prdata* apb_pready apb_pslverr scan_out*}]
+set port_registers {}
+foreach path [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+        set cell [get_cells -of_objects $pin]
+        dict set port_registers [get_full_name $cell] $cell
+    }
+}
+foreach path [find_timing_paths -to $port_outputs -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+        set cell [get_cells -of_objects $pin]
+        dict set port_registers [get_full_name $cell] $cell
+    }
+}
+proc clock_arrivals {registers} {
+    set arrivals {}
+    dict for {name cell} $registers {
+        set pin [get_pins -of_objects $cell -filter "is_clock"]
+        if {[llength $pin] != 1} continue
+        set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+        dict set arrivals $clock $name [sta::pin_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+set port_early {}
+set port_late {}
+dict for {clock arrivals} [clock_arrivals $port_registers] {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    dict for {name arrival} $arrivals {
+        if {$arrival < $mean - 0.4} {
+            dict set port_early $name [list [dict get $port_registers $name] $mean]
+        } elseif {$arrival > $mean + 0.4} {
+            dict set port_late $name [list [dict get $port_registers $name] $mean]
+        }
+    }
+    puts [format "eco: %d port registers on %s, mean clock arrival %.3f ns at the slow corner" [dict size $arrivals] $clock $mean]
+}
+puts "eco: [dict size $trunk_sinks] trunk nets with registers, port registers early: [dict keys $port_early], late: [dict keys $port_late]"
+
 # The reset synchronizers' delay cells, added once
-set reset_delays_missing [expr {[$block findInst clk_reset_delay_0] eq "NULL" || [$block findInst pclk_reset_delay_0] eq "NULL"}]
+# (insert_buffer appends a number to the names it is given)
+set reset_delays_missing 0
+foreach sync {clk_reset pclk_reset} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match ${sync}_delay_* [$inst getName]]} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        set reset_delays_missing 1
+    }
+}
 puts "eco: [llength $macro_outputs] macro outputs over their limits, [llength $unbuffered_inputs] unbuffered inputs ($unbuffered_inputs)"
 
 # REPAIR ROUND
 # Only new and resized cells may move, and only nets whose pins changed
 # lose their wires before the incremental routes
-if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength $unbuffered_inputs] || $reset_delays_missing} {
+if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength $unbuffered_inputs] || $reset_delays_missing
+    || [dict size $trunk_sinks] || [dict size $port_early] || [dict size $port_late]} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -91,33 +211,31 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength 
     # Estimates give long nets about half their extracted wire capacitance
     # (0.168 against 0.321 pF on a 1 mm net in lane 3, run route-4), so a
     # repair on estimates misses most nets that break the slew or
-    # capacitance limit once extracted. The driver of each such net is sized
-    # up first, from the extracted figures: buffers and inverters to drive
-    # strength 8, other cells to the strongest of 2 and 4.
+    # capacitance limit once extracted. The drivers of such nets are sized
+    # up here, one drive strength a pass, against the extracted figures,
+    # which stay in place for nets whose wires don't change. The limit is
+    # held 10% tighter for the passes, since the nets are routed again.
+    set_max_transition [expr {1.5 * 0.9}] [current_design]
     set sized 0
     set unsized {}
-    dict for {name cell} $drivers {
-        set master [get_property $cell ref_name]
-        if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_([0-9]+)$} $master -> function strength]
-            || [string match clk* $function] || [string match *lclkp $function]} {
-            lappend unsized $name
-            continue
-        }
-        set sizes [expr {$function in {buf inv} ? {8} : {4 2}}]
-        set done 0
-        foreach size $sizes {
-            if {$size <= $strength} break
-            if {[replace_cell $cell sky130_fd_sc_hd__${function}_$size]} {
-                incr sized
-                set done 1
-                break
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        lassign [electrical_drivers $build_dir/reports/${eco_out}_electrical_pass$pass.rpt] pass_drivers
+        set unsized {}
+        set pass_sized 0
+        dict for {name cell} $pass_drivers {
+            set master [next_size [get_property $cell ref_name]]
+            if {$master ne "" && [replace_cell $cell $master]} {
+                incr pass_sized
+            } else {
+                lappend unsized $name
             }
         }
-        if {!$done} {
-            lappend unsized $name
-        }
+        incr sized $pass_sized
+        puts "eco: sizing pass $pass, [dict size $pass_drivers] drivers over the limits with 10% margin, $pass_sized sized up"
+        if {$pass_sized == 0} break
     }
-    puts "eco: [dict size $drivers] drivers of nets over the limits by extraction, $sized sized up, [llength $unsized] left as they are"
+    set_max_transition 1.5 [current_design]
+    puts "eco: $sized drive strengths raised, [llength $unsized] drivers left over the limits with margin ($unsized)"
 
     # MACRO OUTPUTS
     # A macro output whose extracted load is over its limit gets a buffer
@@ -175,6 +293,80 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength 
     }
     puts "eco: $macro_buffers macro output buffers, $port_buffers port buffers, reset delay cells [expr {$reset_delays_missing ? "added" : "already in place"}]"
 
+    # CLOCK FIXES
+    # Each register on a trunk net gets a leaf buffer of its own
+    set leaf_buffers 0
+    dict for {net_name pins} $trunk_sinks {
+        foreach pin_name $pins {
+            set inst [$block findInst [file dirname $pin_name]]
+            set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $pin_name] -location $location \
+                -buffer_name eco_leaf_buffer_$leaf_buffers -net_name eco_leaf_net_$leaf_buffers
+            [[$inst findITerm [file tail $pin_name]] getNet] setSigType CLOCK
+            incr leaf_buffers
+        }
+    }
+    # An early port register gets the delay cell that brings its clock
+    # nearest the mean, measured here at the slow corner
+    set delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+        sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+    set port_delays 0
+    dict for {name register} $port_early {
+        lassign $register cell mean
+        set inst [sta::sta_to_db_inst $cell]
+        set pin [get_pins -of_objects $cell -filter "is_clock"]
+        set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
+        set arrival_before [sta::pin_property $pin arrival_max_rise]
+        insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
+            -buffer_name eco_port_delay_$port_delays -net_name eco_port_delay_net_$port_delays
+        [[$inst findITerm [get_property $pin lib_pin_name]] getNet] setSigType CLOCK
+        set delay_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        set best ""
+        foreach master $delay_cells {
+            replace_cell $delay_cell $master
+            set error [expr {abs([sta::pin_property $pin arrival_max_rise] - $mean)}]
+            if {$best eq "" || $error < [lindex $best 1]} {
+                set best [list $master $error]
+            }
+        }
+        replace_cell $delay_cell [lindex $best 0]
+        puts [format "eco: %s clock %.3f -> %.3f ns against the mean %.3f, by %s" $name $arrival_before \
+            [sta::pin_property $pin arrival_max_rise] $mean [lindex $best 0]]
+        incr port_delays
+    }
+    # A late port register moves to the net ahead of its leaf buffer, where
+    # that net drives fewer than four buffers
+    set port_moves 0
+    set moved_nets {}
+    dict for {name register} $port_late {
+        lassign $register cell mean
+        set inst [sta::sta_to_db_inst $cell]
+        set pin [get_pins -of_objects $cell -filter "is_clock"]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set leaf [[$iterm getNet] getFirstOutput]
+        if {$leaf eq "NULL" || ![string match *__clkbuf_* [[[$leaf getInst] getMaster] getName]]} {
+            puts "eco: $name left where it is, its clock net has no buffer driver"
+            continue
+        }
+        set upstream [[[$leaf getInst] findITerm A] getNet]
+        set buffers 0
+        foreach load [$upstream getITerms] {
+            if {[string match *__clkbuf_* [[[$load getInst] getMaster] getName]]} {incr buffers}
+        }
+        if {$buffers >= 4} {
+            puts "eco: $name left where it is, the net ahead of its leaf buffer drives $buffers buffers"
+            continue
+        }
+        set arrival_before [sta::pin_property $pin arrival_max_rise]
+        lappend moved_nets [$iterm getNet] $upstream
+        $iterm disconnect
+        $iterm connect $upstream
+        puts [format "eco: %s clock %.3f -> %.3f ns against the mean %.3f, from net %s" $name $arrival_before \
+            [sta::pin_property $pin arrival_max_rise] $mean [$upstream getName]]
+        incr port_moves
+    }
+    puts "eco: $leaf_buffers leaf buffers for trunk registers, $port_delays port register delay cells, $port_moves port registers moved up their tree"
+
 
     # Repair reads no extracted parasitics and would fall back to wire-load
     # models, under which the first round saw 58 of the 848 slew and
@@ -210,6 +402,10 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength 
                 dict set touched $net 1
             }
         }
+    }
+    # A register that changed clock net keeps its place and size
+    foreach net $moved_nets {
+        dict set touched $net 1
     }
     foreach net [dict keys $touched] {
         if {[$net getWire] ne "NULL"} {

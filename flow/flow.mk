@@ -10,7 +10,7 @@ STAGE_COMMON = flow/settings.tcl flow/corners.tcl flow/parasitics.tcl flow/check
                constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 .PHONY: flow-views flow-synth flow-floorplan flow-pdn flow-place flow-route-estimate flow-picture flow-ci flow-clean \
-        flow-scan flow-cts flow-grt flow-route flow-final flow-gds flow-handoff flow-signoff
+        flow-scan flow-cts flow-grt flow-route flow-eco flow-final flow-gds flow-handoff flow-signoff
 
 flow-views: $(SRAM_VIEWS)
 flow-synth: $(FLOW_BUILD)/1_synth.v
@@ -23,6 +23,7 @@ flow-scan: $(FLOW_BUILD)/5_1_scan.odb
 flow-cts: $(FLOW_BUILD)/5_2_cts.odb
 flow-grt: $(FLOW_BUILD)/5_3_grt.odb
 flow-route: $(FLOW_BUILD)/5_4_route.odb
+flow-eco: $(FLOW_BUILD)/6_0_eco.odb
 flow-final: $(FLOW_BUILD)/6_final.odb
 flow-gds: $(FLOW_BUILD)/6_final.gds
 
@@ -62,15 +63,24 @@ $(FLOW_BUILD)/5_3_grt.odb: $(FLOW_BUILD)/5_2_cts.odb flow/grt.tcl flow/dont_use.
 $(FLOW_BUILD)/5_4_route.odb: $(FLOW_BUILD)/5_3_grt.odb flow/route.tcl flow/dont_use.tcl $(STAGE_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_route.log flow/route.tcl
 
-$(FLOW_BUILD)/5_4_route.spef: $(FLOW_BUILD)/5_4_route.odb flow/extract.tcl
-	EXTRACT_IN=5_4_route $(OPENROAD) -log $(FLOW_BUILD)/logs/5_4_extract.log flow/extract.tcl
+# EXTRACTION
+# The kit's maximum rules for the slow corner and its minimum rules for the
+# fast, each in a session of its own
+$(FLOW_BUILD)/%.slow.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
+	EXTRACT_IN=$* EXTRACT_CORNER=slow $(OPENROAD) -log $(FLOW_BUILD)/logs/$*_extract_slow.log flow/extract.tcl
+
+$(FLOW_BUILD)/%.fast.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
+	EXTRACT_IN=$* EXTRACT_CORNER=fast $(OPENROAD) -log $(FLOW_BUILD)/logs/$*_extract_fast.log flow/extract.tcl
 
 # ECO
-# The last fixes on the routed database, from its extraction. The stage
-# copies the database when nothing is left to fix. ECO_IN and ECO_OUT let a
-# further round start from an earlier one's database and extraction.
-$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/5_4_route.odb $(FLOW_BUILD)/5_4_route.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
-	ECO_IN=5_4_route ECO_OUT=6_final $(OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl
+# The last fixes on the routed database, from its extraction, in two
+# rounds: the second starts from the first one's database and extraction,
+# and copies the database when nothing is left to fix.
+$(FLOW_BUILD)/6_0_eco.odb $(FLOW_BUILD)/6_0_eco.def $(FLOW_BUILD)/6_0_eco.v &: $(FLOW_BUILD)/5_4_route.odb $(FLOW_BUILD)/5_4_route.slow.spef $(FLOW_BUILD)/5_4_route.fast.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
+	ECO_IN=5_4_route ECO_OUT=6_0_eco $(OPENROAD) -log $(FLOW_BUILD)/logs/6_0_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/6_0_eco.odb $(FLOW_BUILD)/6_0_eco.slow.spef $(FLOW_BUILD)/6_0_eco.fast.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
+	ECO_IN=6_0_eco ECO_OUT=6_final $(OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl
 
 # GDS
 $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.def flow/gds.py
