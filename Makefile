@@ -41,7 +41,10 @@ four-state:
 include flow/flow.mk
 
 # CI
-ci: model-test mutants latency four-state flow-ci
+# The benches and the flow share no build folder, so they run side by side,
+# each target's output kept together
+ci:
+	$(MAKE) -j 5 --output-sync=target model-test mutants latency four-state flow-ci
 
 # Rebuilds every stage that changed, to GDS, then the whole sign-off run and
 # the project's own checks

@@ -227,7 +227,7 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength 
             if {$master ne "" && [replace_cell $cell $master]} {
                 incr pass_sized
             } else {
-                lappend unsized $name
+                dict set unsized $name $cell
             }
         }
         incr sized $pass_sized
@@ -235,7 +235,34 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength 
         if {$pass_sized == 0} break
     }
     set_max_transition 1.5 [current_design]
-    puts "eco: $sized drive strengths raised, [llength $unsized] drivers left over the limits with margin ($unsized)"
+    puts "eco: $sized drive strengths raised, [dict size $unsized] drivers left over the limits with margin ([dict keys $unsized])"
+
+    # A driver with no larger size (a buf_16 on the scan enable's tree at
+    # 1.503 ns, a hold delay cell; run signoff-2) drives a buffer placed at
+    # the centre of its loads, which then takes the loads
+    set load_buffers 0
+    dict for {name cell} $unsized {
+        foreach driver [get_pins -of_objects $cell -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $driver]
+            if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+            set x 0
+            set y 0
+            set loads 0
+            foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set box [[$iterm getInst] getBBox]
+                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr loads
+            }
+            if {$loads == 0} continue
+            set location [list [ord::dbu_to_microns [expr {round($x / $loads)}]] [ord::dbu_to_microns [expr {round($y / $loads)}]]]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_full_name $net] -location $location \
+                -buffer_name eco_load_buffer_$load_buffers -net_name eco_load_net_$load_buffers
+            incr load_buffers
+        }
+    }
+    puts "eco: $load_buffers buffers at the centre of the loads of drivers with no larger size"
 
     # MACRO OUTPUTS
     # A macro output whose extracted load is over its limit gets a buffer
