@@ -192,7 +192,7 @@ puts "eco: [llength $macro_outputs] macro outputs over their limits, [llength $u
 # REPAIR ROUND
 # Only new and resized cells may move, and only nets whose pins changed
 # lose their wires before the incremental routes
-if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength $unbuffered_inputs] || $reset_delays_missing
+if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before > 0 || [llength $unbuffered_inputs] || $reset_delays_missing
     || [dict size $trunk_sinks] || [dict size $port_early] || [dict size $port_late]} {
     set before {}
     foreach inst [$block getInsts] {
@@ -394,6 +394,14 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0 || [llength 
     }
     puts "eco: $leaf_buffers leaf buffers for trunk registers, $port_delays port register delay cells, $port_moves port registers moved up their tree"
 
+
+    # HOLD BY EXTRACTION
+    # With the extracted figures in place, hold repair sees the paths that
+    # extraction puts under the margin (25 endpoints below 0.05 ns at the
+    # fast corner on the database of run signoff-2, worst +0.010 ns, all
+    # raised to +0.053 ns); estimates would show other paths
+    repair_timing -hold -hold_margin $eco_hold_margin
+    puts [format "eco: hold %.3f ns by extraction after its repair" [sta::worst_slack -min]]
 
     # Repair reads no extracted parasitics and would fall back to wire-load
     # models, under which the first round saw 58 of the 848 slew and
