@@ -8,47 +8,48 @@ a byte at a time. The block is built for sky130hd at 80 MHz, with ten
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the five withdrawn
 512x32 macros of the earlier plan.
 
-![Routed layout, run route-6: cells in blue, macros in grey](runs/layout.png)
+![Routed layout, run route-7: cells in blue, macros in grey](runs/layout.png)
 
-The design is **not signed off**. The first whole sign-off run on a routed
-database (run signoff-1, `make flow-signoff` on the GDS of run route-6,
-commit d416ff6) ended **SIGNOFF FAIL**: 27 checks passed, among them slack
-in both modes at every corner, DRC, LVS, antenna, routing, power and IR
-drop, and two failed, electrical (245 slew and 11 capacitance misses at ss)
-and clocks (port skew and clock slew on two registers each). Both misses
-stand in `signoff/pending` with their figures, and a run of those two
-checks alone against that list gives them as OPEN (`runs/signoff_first.rst`).
-The project's own scripts in that run passed, except the floorplan check,
-which was run on the final database by mistake and is now run on the placed
-one, where it passes. The RTL is frozen (see below). Figures in the table
-come from run signoff-1 unless another source is named.
+The design is **not signed off**. `make signoff` ran from a clean clone of
+commit 642fcd6 in one command (run clean-1, 170 minutes) and reached GDS and
+a verdict in both modes at every corner: **SIGNOFF OPEN**, 27 checks
+passed, clocks and electrical open against their pending rows, and the
+project's own scripts passed. Its databases and figures equal those of the
+stages run in turn before it (runs route-6 and signoff-1). The ECO has since
+become two rounds on the kit's per-corner extraction (commit 89e3396,
+runs route-7 and signoff-2): clocks now pass (port skew 0.318 ns, clock
+slew 147.2 ps), capacitance passes, and 9 slew pins stay at 1.503 ns
+against 1.5 behind one buf_16 of the scan enable's tree. The fix for those
+pins and a hold repair against the extraction (commits 2d3d9e8, 2a93779)
+have not yet been through a whole run. Figures in the table come from run
+signoff-2 unless another source is named; run records are in `runs/`.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| clk 12.5 ns, setup at ss with 5% OCV, func | +0.826 ns worst slack | signoff-1, slack |
-| Hold at ss, tt and ff, func | +0.016 ns worst slack (ff) | signoff-1, slack |
-| Shift at 40 ns, setup, hold and removal | setup +10.32 ns, hold +0.016 ns; removal met | signoff-1, slack |
-| pclk 25 ns, asynchronous to clk | 78 crossings, each with its listed scheme | signoff-1, crossings |
-| Slew, capacitance, fanout | 245 slew misses at ss (worst 1.694 ns against 1.5), 11 capacitance misses (worst 216.9 fF against 198.7); fanout met | signoff-1, electrical; pending |
-| Clock tree | port skew 0.674 ns against 0.5 (2 of 191 port registers, ss); clock slew 374.2 ps against 150 (2 of 9,676 pins, tt) | signoff-1, clocks; pending |
-| Signals on met1 to met4, grid on met4 and met5 | 0 router violations, 2,783,883 um of signal wire, none on met5 | signoff-1, routing |
-| DRC and LVS | 0 markers from the kit's deck (236 rules); LVS clean over 425,399 instances, SRAMs as black boxes | signoff-1, drc and lvs |
-| Antenna rules | no violation | signoff-1, antenna |
-| Static IR drop at most 3% per rail | 0.04% (0.72 mV) at 121.1 mW, grid fed over its met5 pins, macros at 5 mW each | signoff-1, power and ir |
-| Burst cycle count at most 7,800 | 6,886 | signoff-1, bench and goals |
-| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, signoff-1 |
-| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, signoff-1 |
-| Outline 1.4:1 at 48% starting utilization | 2,630.28 x 1,879.52 um core (1.399:1), 47.98% at the floorplan, 50.9% routed | floorplan check on the placed database; signoff-1, placement |
+| clk 12.5 ns, setup at ss with 5% OCV, func | +0.821 ns worst slack | signoff-2, slack |
+| Hold at ss, tt and ff, func | +0.0098 ns worst slack (ff) | signoff-2, slack |
+| Shift at 40 ns, setup, hold and removal | setup +10.32 ns, hold +0.0098 ns; removal met | signoff-2, slack |
+| pclk 25 ns, asynchronous to clk | 78 crossings, each with its listed scheme | signoff-2, crossings |
+| Slew, capacitance, fanout | 9 slew misses at ss (1.503 ns against 1.5, scan enable pins behind one buf_16); capacitance and fanout met | signoff-2, electrical |
+| Clock tree | port skew 0.318 ns against 0.5 (ss); clock slew 147.2 ps against 150 (tt); both met | signoff-2, clocks |
+| Signals on met1 to met4, grid on met4 and met5 | 0 router violations, 2,784,692 um of signal wire, none on met5 | signoff-2, routing |
+| DRC and LVS | 0 markers from the kit's deck (236 rules); LVS clean over 425,570 instances, SRAMs as black boxes | signoff-2, drc and lvs |
+| Antenna rules | no violation | signoff-2, antenna |
+| Static IR drop at most 3% per rail | 0.04% (0.72 mV) at 121.2 mW, grid fed over its met5 pins, macros at 5 mW each | signoff-2, power and ir |
+| Burst cycle count at most 7,800 | 6,886 | signoff-2, bench and goals |
+| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, signoff-2 |
+| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, signoff-2 |
+| Outline 1.4:1 at 48% starting utilization | 2,630.28 x 1,879.52 um core (1.399:1), 47.98% at the floorplan, 50.9% routed | floorplan check on the placed database; signoff-2, placement |
 | Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check on the placed database |
-| Planned size about 37,000 cells | 51,954 cells at synthesis, 62,438 placed with scan, tree, repair and diodes | signoff-1, size and placement; the plan gives the reason |
-| Eight scan chains, clk and pclk apart | 7 clk chains of 1,352 to 1,357 flops, 182 pclk flops on chain 7; shift simulation passes on the final netlist, and fails with a chain cut (33 of 1,692 bits wrong) | scan shift script, signoff-1 |
-| Four-state reset simulation | no control output unknown after reset | four-state script, signoff-1 |
-| Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | signoff-1, bench and gatesim |
-| Coverage at least 90% of lines and branches | 100% lines, 99.2% branches | signoff-1, coverage |
-| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | signoff-1, mutants |
-| Equivalence of the final netlist | with the synthesised netlist proved; with the RTL proved but for 48 of 29,796 points, which rest on random runs | signoff-1, equiv and rtl |
+| Planned size about 37,000 cells | 51,954 cells at synthesis, 62,606 placed with scan, tree, repair and diodes | signoff-2, size and placement; the plan gives the reason |
+| Eight scan chains, clk and pclk apart | 7 clk chains of 1,352 to 1,357 flops, 182 pclk flops on chain 7; shift simulation passes on the final netlist, and fails with a chain cut (33 of 1,692 bits wrong) | scan shift script, signoff-2 |
+| Four-state reset simulation | no control output unknown after reset | four-state script, signoff-2 |
+| Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | signoff-2, bench and gatesim |
+| Coverage at least 90% of lines and branches | 100% lines, 99.2% branches | signoff-2, coverage |
+| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | signoff-2, mutants |
+| Equivalence of the final netlist | with the synthesised netlist proved (9,676 registers, 45 outputs); with the RTL proved but for 48 of 9,799 registers' next states, which rest on 64 random runs of 20,000 cycles | signoff-2, equiv and rtl |
 
 Macro timing rests on the macro's typical view with a 10% derate, and its
 power on the 5 mW per macro of the specification, so every figure through a
@@ -110,29 +111,27 @@ the floorplan check and `signoff run --early` on the placed database.
 | `make signoff` | everything above from a clean build, then `signoff run` in both modes at every corner, the scan shift simulation (and a cut chain, which must fail), the four-state and memory checks, the macro count and the floorplan check on the final database |
 | `make handoff` | GDS, LEF abstract, Liberty views for ss, tt and ff (one session each), netlist, SPEF of each corner from the sign-off run, SDC of both modes, in `build/handoff/` |
 
-`make signoff` was not run from a clean build in one command: run
-signoff-1 rebuilt the ECO, the GDS and the checks on the routed database of
-run route-4. The stages took about 2 hours to GDS with 4 and 8 threads
-(placement 15 minutes, detailed routing 67, ECO 30), and the sign-off run
-about 50 minutes, most of it in DRC.
+`make signoff` ran from a clean clone of commit 642fcd6 in one command
+(run clean-1): 170 minutes on 8 cores, of which placement 15, detailed
+routing 60, the ECO 34 and the sign-off run 43, most of that in DRC. The ECO
+now runs twice, each round about 40 minutes with its antenna passes.
 
 ## Open items
 
-- Electrical: 245 slew misses at ss (worst
-  `demap.quadrature_multiplier/_3240_/B1`, 1.694 ns against 1.5) and 11
-  capacitance misses (worst `core/place3704/X`, 216.9 fF against 198.7), on
-  long nets whose drivers the ECO could not size up further. The next ECO
-  round buffers them from the extracted figures. The flow's wire estimate
-  gives long nets about half their extracted capacitance, which is why
-  repair before routing leaves them.
-- Clocks: port skew 0.674 ns against 0.5 at ss on two port registers in lane
-  7, and clock slew 374.2 ps against 150 at tt on two registers behind one
-  clock gate in the sequencer. Neither has a fix yet.
-- `make signoff` has not run from a clean checkout in one command; its
-  stages ran in turn (runs route-3 to route-6) from the committed scripts.
+- Electrical: in run signoff-2, 9 slew misses at ss, 1.503 ns against 1.5,
+  on the scan-enable pins of `core/edge_write_data_0[24..]`, behind a
+  buf_16 of the scan enable's tree that no ECO pass could size up. The ECO
+  now gives such a driver a buf_8 at the centre of its loads (commit
+  2d3d9e8), not yet through a whole run.
+- Margins are thin: hold +0.0098 ns at ff (signoff-2) and clock slew 147.2
+  ps against 150 at tt on `apr_pair.one_bank.selected_bank`. The ECO now
+  repairs hold against the extraction to a 0.05 ns margin (commit 2a93779,
+  seen in a probe only); the clock slew has no fix.
+- `make signoff` from a clean checkout has run at commit 642fcd6 (run
+  clean-1), not yet with the two-round ECO.
 - The clock source latency at ss is about 5.2 ns (mean register arrival),
   so the 5% derate acts on a large base.
-- Four mutants of the draw over all modules survive, and we found no check
+- Four mutants of the draw over all modules survive, with no check found
   at the ports that the specification supports for them: extra a-priori reads
   whose data D(0) forces to zero (demapper), one window-buffer entry clocked
   on the falling edge (its inputs are registers, so it captures the same
