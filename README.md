@@ -93,8 +93,10 @@ The test command, which CI runs, is
 
     make ci
 
-It took 25 to 30 minutes on this machine from a clean clone (commits
-9280117 and 17180f9), over the 20 minutes aimed at, mostly in placement. It runs the
+It took 16.4 minutes (986 s) from a clean clone with an empty HOME on commit
+2d3d9e8, on 7 of the machine's cores, with its five targets side by side
+(`make -j 5` inside `make ci`); run one after another they took 25 to 30
+minutes (commits 9280117 and 17180f9). It runs the
 model's own tests, the testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
 read-latency bench (and its broken copy, which must fail), the four-state
@@ -143,4 +145,3 @@ now runs twice, each round about 40 minutes with its antenna passes.
   it is listed in `signoff/pending`.
 - IR drop is judged with the grid fed over all its met5 pins, as the block's
   pins; the parent's real feed points are not known here.
-- CI takes 25 to 30 minutes, over the 20 aimed at.
