@@ -27,6 +27,7 @@ route-5     c020c0c   ECO, stopped at check_placement     +0.79     0.00  -0.12 
 route-6     d416ff6   ECO and GDS, signoff-1              +0.83     0.00  +0.02     0         0      2,516,919 (51%)
 clean-1     642fcd6   make signoff from a clean clone     +0.83     0.00  +0.02     0         0      2,516,919 (51%)
 route-7     89e3396   two ECO rounds and GDS, signoff-2   +0.82     0.00  +0.01     0         0      2,517,294 (51%)
+clean-2     2a93779   make signoff, SIGNOFF PASS          +0.83     0.00  +0.05     0         0      2,517,502 (51%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -46,4 +47,4 @@ the same flow with antenna repair allowed the global route's overflow.
 * grt_clock_rule.rst: the tree's non-default rule and global-route overflow (run route-3)
 * route_first.rst: global and detailed routing, the ECO rounds and the sign-off run on round 6_0 (runs route-4, route-5)
 * signoff_first.rst: the final ECO round and the first whole sign-off run (runs route-6, signoff-1)
-* signoff_second.rst: make signoff from a clean clone, and the two-round ECO from the kit's per-corner extraction (runs clean-1, route-7, signoff-2)
+* signoff_second.rst: make signoff from a clean clone, and the two-round ECO from the kit's per-corner extraction (runs clean-1, route-7, signoff-2, clean-2, signoff-3)

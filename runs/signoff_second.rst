@@ -101,3 +101,55 @@ repaired against the extraction before the estimate-based repairs (in a
 probe on the signoff-2 database, 25 endpoints under the 0.05 ns margin,
 worst +0.010 ns, all raised to +0.053 ns); the four pending rows of
 electrical and clocks are removed.
+
+Run clean-2 and signoff-3: SIGNOFF PASS (commit 2a93779)
+---------------------------------------------------------
+
+The clone of run clean-1 pulled commit 2a93779 and ran ``make signoff``
+again, on 8 cores: make rebuilt what the new commits changed (both
+extractions of the routed database, both ECO rounds, the GDS), since the
+scripts of every earlier stage are unchanged since 642fcd6, then ran the
+whole sign-off run and the project's scripts, in 114 minutes (ECO round 1
+36, round 2 22, sign-off run 49, DRC the longest at 2,854 s)::
+
+    SIGNOFF PASS jalap_fec: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Round 1 gave 4 drivers with no larger size a buf_8 at the centre of their
+loads, and the hold repair against the extraction added 20 hold buffers
+(hold +0.051 ns by extraction after it); round 2 started at setup +0.902
+ns, hold +0.053 ns and 32 slew and capacitance pins over, sized 12
+drivers, buffered 3, added the delay cell of ``all_apriori[2]`` and
+rerouted 36 nets. The scan shift simulation passed and failed on the cut
+chain; the four-state, memory latency, macro count (10, none of 512x32)
+and floorplan checks (47.98%, 1.399:1) passed.
+
+Lock is not applicable in a clone outside the project's folder. The same
+databases, copied into the project's folder, were judged again by
+``signoff run signoff/jalap_fec.toml -j 7 --record`` (run signoff-3)::
+
+    SIGNOFF PASS jalap_fec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with lock passed and every figure equal to clean-2's but the RTL
+simulation's wall time; runs/signoff.csv is its record.
+
+==========================  =====================  ==========================
+Figure                      signoff-2 (route-7)    signoff-3 (clean-2)
+==========================  =====================  ==========================
+Setup, func, ss             +0.821 ns              +0.829 ns
+Hold, ff                    +0.0098 ns             +0.054 ns
+Removal, shift, ff          met                    +0.082 ns
+Slew misses at ss           9 (1.503 ns)           0 (worst 0.097 ns at a macro pin)
+Capacitance misses at ss    0                      0
+Port skew, clk, ss          0.318 ns               0.317 ns (limit 0.5)
+Clock slew, tt              147.2 ps               147.1 ps (limit 150)
+DRC markers                 0                      0 (236 rules)
+LVS                         clean                  clean (425,550 instances)
+Placed cells                62,606                 62,625
+Wire                        2,784,692 um           2,787,845 um
+Power                       121.2 mW               121.2 mW
+IR drop                     0.04%                  0.04% (0.72 mV)
+==========================  =====================  ==========================
+
+The clock slew is 2.9 ps under its limit on the leaf net of
+``apr_pair.one_bank.selected_bank``, which no ECO step touches. The
+layout picture in runs/layout.png is of this run's final database.

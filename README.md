@@ -8,48 +8,50 @@ a byte at a time. The block is built for sky130hd at 80 MHz, with ten
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the five withdrawn
 512x32 macros of the earlier plan.
 
-![Routed layout, run route-7: cells in blue, macros in grey](runs/layout.png)
+![Routed layout, run clean-2: cells in blue, macros in grey](runs/layout.png)
 
-The design is **not signed off**. `make signoff` ran from a clean clone of
-commit 642fcd6 in one command (run clean-1, 170 minutes) and reached GDS and
-a verdict in both modes at every corner: **SIGNOFF OPEN**, 27 checks
-passed, clocks and electrical open against their pending rows, and the
-project's own scripts passed. Its databases and figures equal those of the
-stages run in turn before it (runs route-6 and signoff-1). The ECO has since
-become two rounds on the kit's per-corner extraction (commit 89e3396,
-runs route-7 and signoff-2): clocks now pass (port skew 0.318 ns, clock
-slew 147.2 ps), capacitance passes, and 9 slew pins stay at 1.503 ns
-against 1.5 behind one buf_16 of the scan enable's tree. The fix for those
-pins and a hold repair against the extraction (commits 2d3d9e8, 2a93779)
-have not yet been through a whole run. Figures in the table come from run
-signoff-2 unless another source is named; run records are in `runs/`.
+`make signoff` at commit 2a93779 (run clean-2) rebuilt the level to GDS and
+ended **SIGNOFF PASS** (29 checks passed, in both modes at every corner),
+and the project's own scripts passed. That run was not from an empty build:
+it was made in the clone of run clean-1, a clean clone of
+commit 642fcd6 whose `make signoff` had rebuilt everything from an empty
+build in one command (SIGNOFF OPEN then, with clocks and electrical on the
+pending list); after the pull, make rebuilt the extractions, both ECO rounds
+and the GDS, whose inputs had changed, while the scripts of every earlier
+stage are unchanged since 642fcd6. Lock is not applicable in a clone outside
+the project's folder, so the same databases were judged again in the
+project's folder (run signoff-3, `--record`): SIGNOFF PASS with lock
+passed and the same figures. The only pending row is `lock_cells`, a locked
+limit that misstates the specification (below). Figures in the table come
+from run signoff-3 unless another source is named; run records are in
+`runs/`.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| clk 12.5 ns, setup at ss with 5% OCV, func | +0.821 ns worst slack | signoff-2, slack |
-| Hold at ss, tt and ff, func | +0.0098 ns worst slack (ff) | signoff-2, slack |
-| Shift at 40 ns, setup, hold and removal | setup +10.32 ns, hold +0.0098 ns; removal met | signoff-2, slack |
-| pclk 25 ns, asynchronous to clk | 78 crossings, each with its listed scheme | signoff-2, crossings |
-| Slew, capacitance, fanout | 9 slew misses at ss (1.503 ns against 1.5, scan enable pins behind one buf_16); capacitance and fanout met | signoff-2, electrical |
-| Clock tree | port skew 0.318 ns against 0.5 (ss); clock slew 147.2 ps against 150 (tt); both met | signoff-2, clocks |
-| Signals on met1 to met4, grid on met4 and met5 | 0 router violations, 2,784,692 um of signal wire, none on met5 | signoff-2, routing |
-| DRC and LVS | 0 markers from the kit's deck (236 rules); LVS clean over 425,570 instances, SRAMs as black boxes | signoff-2, drc and lvs |
-| Antenna rules | no violation | signoff-2, antenna |
-| Static IR drop at most 3% per rail | 0.04% (0.72 mV) at 121.2 mW, grid fed over its met5 pins, macros at 5 mW each | signoff-2, power and ir |
-| Burst cycle count at most 7,800 | 6,886 | signoff-2, bench and goals |
-| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, signoff-2 |
-| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, signoff-2 |
-| Outline 1.4:1 at 48% starting utilization | 2,630.28 x 1,879.52 um core (1.399:1), 47.98% at the floorplan, 50.9% routed | floorplan check on the placed database; signoff-2, placement |
+| clk 12.5 ns, setup at ss with 5% OCV, func | +0.829 ns worst slack | signoff-3, slack |
+| Hold at ss, tt and ff, func | +0.054 ns worst slack (ff) | signoff-3, slack |
+| Shift at 40 ns, setup, hold and removal | setup +10.31 ns, hold +0.054 ns, removal +0.082 ns (ff) | signoff-3, slack |
+| pclk 25 ns, asynchronous to clk | 78 crossings, each with its listed scheme | signoff-3, crossings |
+| Slew, capacitance, fanout | 0 misses in both modes at every corner | signoff-3, electrical |
+| Clock tree | port skew 0.317 ns against 0.5 (ss); clock slew 147.1 ps against 150 (tt) | signoff-3, clocks |
+| Signals on met1 to met4, grid on met4 and met5 | 0 router violations, 2,787,845 um of signal wire, none on met5 | signoff-3, routing |
+| DRC and LVS | 0 markers from the kit's deck (236 rules); LVS clean over 425,550 instances, SRAMs as black boxes | signoff-3, drc and lvs |
+| Antenna rules | no violation | signoff-3, antenna |
+| Static IR drop at most 3% per rail | 0.04% (0.72 mV) at 121.2 mW, grid fed over its met5 pins, macros at 5 mW each | signoff-3, power and ir |
+| Burst cycle count at most 7,800 | 6,886 | signoff-3, bench and goals |
+| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, clean-2 |
+| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, clean-2 |
+| Outline 1.4:1 at 48% starting utilization | 2,630.28 x 1,879.52 um core (1.399:1), 47.98% at the floorplan, 50.9% routed | floorplan check on the placed database, clean-2; signoff-3, placement |
 | Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check on the placed database |
-| Planned size about 37,000 cells | 51,954 cells at synthesis, 62,606 placed with scan, tree, repair and diodes | signoff-2, size and placement; the plan gives the reason |
-| Eight scan chains, clk and pclk apart | 7 clk chains of 1,352 to 1,357 flops, 182 pclk flops on chain 7; shift simulation passes on the final netlist, and fails with a chain cut (33 of 1,692 bits wrong) | scan shift script, signoff-2 |
-| Four-state reset simulation | no control output unknown after reset | four-state script, signoff-2 |
-| Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | signoff-2, bench and gatesim |
-| Coverage at least 90% of lines and branches | 100% lines, 99.2% branches | signoff-2, coverage |
-| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | signoff-2, mutants |
-| Equivalence of the final netlist | with the synthesised netlist proved (9,676 registers, 45 outputs); with the RTL proved but for 48 of 9,799 registers' next states, which rest on 64 random runs of 20,000 cycles | signoff-2, equiv and rtl |
+| Planned size about 37,000 cells | 51,954 cells at synthesis, 62,625 placed with scan, tree, repair and diodes | signoff-3, size and placement; the plan gives the reason |
+| Eight scan chains, clk and pclk apart | 7 clk chains of 1,352 to 1,357 flops, 182 pclk flops on chain 7; shift simulation passes on the final netlist, and fails with a chain cut | scan shift script, clean-2 |
+| Four-state reset simulation | no control output unknown after reset | four-state script, clean-2 |
+| Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | signoff-3, bench and gatesim |
+| Coverage at least 90% of lines and branches | 100% lines, 99.2% branches | signoff-3, coverage |
+| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | signoff-3, mutants |
+| Equivalence of the final netlist | with the synthesised netlist proved (9,676 registers, 45 outputs); with the RTL proved but for 48 of 9,799 registers' next states, which rest on 64 random runs of 20,000 cycles | signoff-3, equiv and rtl |
 
 Macro timing rests on the macro's typical view with a 10% derate, and its
 power on the 5 mW per macro of the specification, so every figure through a
@@ -115,22 +117,19 @@ the floorplan check and `signoff run --early` on the placed database.
 
 `make signoff` ran from a clean clone of commit 642fcd6 in one command
 (run clean-1): 170 minutes on 8 cores, of which placement 15, detailed
-routing 60, the ECO 34 and the sign-off run 43, most of that in DRC. The ECO
-now runs twice, each round about 40 minutes with its antenna passes.
+routing 60, the ECO 34 and the sign-off run 43, most of that in DRC. With
+the two ECO rounds of 2a93779 (run clean-2), the rounds took 36 and 22
+minutes and the sign-off run 49.
 
 ## Open items
 
-- Electrical: in run signoff-2, 9 slew misses at ss, 1.503 ns against 1.5,
-  on the scan-enable pins of `core/edge_write_data_0[24..]`, behind a
-  buf_16 of the scan enable's tree that no ECO pass could size up. The ECO
-  now gives such a driver a buf_8 at the centre of its loads (commit
-  2d3d9e8), not yet through a whole run.
-- Margins are thin: hold +0.0098 ns at ff (signoff-2) and clock slew 147.2
-  ps against 150 at tt on `apr_pair.one_bank.selected_bank`. The ECO now
-  repairs hold against the extraction to a 0.05 ns margin (commit 2a93779,
-  seen in a probe only); the clock slew has no fix.
-- `make signoff` from a clean checkout has run at commit 642fcd6 (run
-  clean-1), not yet with the two-round ECO.
+- Thin margins at sign-off: clock slew 147.1 ps against 150 at tt on the
+  leaf net of `apr_pair.one_bank.selected_bank`, which no ECO step touches,
+  and hold +0.054 ns at ff.
+- The passing run clean-2 was incremental on the build of clean-1 (see
+  above); a single `make signoff` from an empty build at 2a93779 or later
+  has not run. The stages it reused have the same scripts at both commits,
+  and clean-1 showed them reproduce exactly.
 - The clock source latency at ss is about 5.2 ns (mean register arrival),
   so the 5% derate acts on a large base.
 - Four mutants of the draw over all modules survive, with no check found
