@@ -77,10 +77,10 @@ Hand-off views
 the slow, typical and fast corners (each written in a session of its own),
 the final netlist, the SPEF of each corner from the sign-off run's own
 extraction and the SDC of both modes, all under ``build/handoff/``. They
-were written from the database of run route-6 and the SPEF of sign-off run
-signoff-1; the README gives that run's open items. The outline above is the
-floorplan's and is unchanged by routing. In the slow view dec_valid leaves
-6.89 to 10.44 ns after clk over the load table, in the fast view 2.48 to
-3.51 ns. Every timing figure through a
+were written from the final database of run clean-2 (commit 2a93779, SIGNOFF
+PASS) and the SPEF of that run's sign-off extraction. The outline above is
+the floorplan's and is unchanged by routing. In the slow view dec_valid
+leaves 6.78 to 10.43 ns after clk over the load table, in the fast view
+2.42 to 3.51 ns. Every timing figure through a
 macro rests on the macro's typical view with a 10% derate, so the slow and
 fast views are estimates at those pins.
