@@ -95,8 +95,9 @@ The test command, which CI runs, is
 
     make ci
 
-It took 16.4 minutes (986 s) from a clean clone with an empty HOME on commit
-2d3d9e8, on 7 of the machine's cores, with its five targets side by side
+It took 16.4 and 19.4 minutes from a clean clone with an empty HOME on
+commits 2d3d9e8 and fcc2bf9, on 7 of the machine's cores while other runs
+held the rest, with its five targets side by side
 (`make -j 5` inside `make ci`); run one after another they took 25 to 30
 minutes (commits 9280117 and 17180f9). It runs the
 model's own tests, the testbench with coverage and mutants through
