@@ -51,3 +51,8 @@ output_ns = [0.0, 12.5]
 [[goal]]
 figure = "bench_burst_cycles"
 max = 7800
+
+# Outline at RTL freeze: 1.4:1 at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5040000
