@@ -112,7 +112,8 @@ Address  Name      Access  Reset        Fields
   stores 6.
 - HOLD stops the decoder from starting a new burst. A burst in decoding
   finishes, and the input keeps filling free buffers.
-- The counters wrap.
+- BURSTS and the two FRAMING counts wrap. CYCLES stops at 65,535 for a
+  burst that takes longer, as one behind a long ``dec_ready`` stall can.
 - CTRL takes effect in the clk domain at the start of the next burst's first
   demapping pass. Bursts already started keep the configuration they started
   with.
@@ -171,5 +172,16 @@ Where requests meet
   burst cannot happen, since a beat belongs to one burst. A ``sym_first`` on
   the beat after a complete burst opens the next burst in the other buffer.
 - The output and the next burst's first pass share the edge memory. The next
-  burst's variable-node pass writes no edge row until the output has read
-  payload rows 0 to 15, so bytes are never overwritten.
+  burst's variable-node pass starts only once the output has read payload
+  rows 0 to 15, so bytes are never overwritten, and the output has the read
+  port to itself while it reads.
+- A CTRL write that sets HOLD while a complete burst is ready to start:
+  whether that burst starts is free. Once HOLD has been committed in the
+  clk domain, no further burst starts until a write clears it.
+- A burst's last byte in the cycle in which the next burst starts: both
+  take effect. BURSTS counts the finished burst, STATUS.DECODING stays 1, and
+  each burst keeps its own CYCLES count.
+- rst_n and prst_n low together: each domain behaves as in the table above.
+  After both are released, the register file's contents (its reset values
+  unless CTRL has been written since) are sent to the clk domain, and no
+  burst starts before they are committed, whichever reset ends first.

@@ -10,19 +10,33 @@ one-cycle read latency of every memory are unchanged.
 Pairs
 -----
 
-=========  =====================  ==========================  =========================  ===========  ============
-Memory     Earlier macro          New instances (top level)   Bank select                Read select  Written by
-=========  =====================  ==========================  =========================  ===========  ============
-Symbol     512x32, 2 bursts       sym_b0/sram, sym_b1/sram    burst buffer               muxed        input unit
-Channel    512x32, word s         chn_g0/sram, chn_g1/sram    symbol bit 0               both read    demapper
-A-priori   512x32, word s         apr_g0/sram, apr_g1/sram    symbol bit 0               muxed        decoder core
-Edge 0     512x32, rows 0 to 383  edg0_lo/sram, edg0_hi/sram  row bit 8                  muxed        decoder core
-Edge 1     512x32, rows 0 to 383  edg1_lo/sram, edg1_hi/sram  row bit 8                  muxed        decoder core
-=========  =====================  ==========================  =========================  ===========  ============
+The instance names are those of the final database (run clean-2). Each new
+macro is the ``sram`` instance inside its wrapper (``rtl/sram_macro.sv``),
+and each pair shares one bank-select and capture stage (``rtl/sram_pair.sv``).
 
-The channel pair needs no read mux, because the variable-node and check
-passes read the same word of both groups at once, one group per half of the
-lanes. Its macros can therefore stand apart in the floorplan.
+========  =======================  ================  ================  ============================  ==================  =======
+Memory    Earlier macro            Bank 0            Bank 1            Bank select                   Read                Latency
+========  =======================  ================  ================  ============================  ==================  =======
+Symbol    512x32, buffer in bit 8  ``sym_b0/sram``   ``sym_b1/sram``   earlier bit 8 (burst buffer)  one bank, muxed     1 cycle
+Channel   512x32, word s           ``chn_g0/sram``   ``chn_g1/sram``   earlier bit 0 (s[0])          both banks, no mux  1 cycle
+A-priori  512x32, word s           ``apr_g0/sram``   ``apr_g1/sram``   earlier bit 0 (s[0])          one bank, muxed     1 cycle
+Edge 0    512x32, rows 0 to 383    ``edg0_lo/sram``  ``edg0_hi/sram``  earlier bit 8 (r[8])          one bank, muxed     1 cycle
+Edge 1    512x32, rows 0 to 383    ``edg1_lo/sram``  ``edg1_hi/sram``  earlier bit 8 (r[8])          one bank, muxed     1 cycle
+========  =======================  ================  ================  ============================  ==================  =======
+
+Writers and readers:
+
+- The input unit writes the symbol bank that it fills, and the demapper reads
+  the bank of the burst that it decodes.
+- The demapper writes one channel bank a cycle. The variable-node and check
+  passes read the same word of both banks at once, one bank for each half of
+  the lanes, so the channel pair needs no read mux and its macros can stand
+  apart in the floorplan.
+- The variable-node and check passes write the same word of both a-priori
+  banks in one cycle, and the demapper reads one bank a cycle.
+- The decoder core reads and writes both edge pairs at the same row. The
+  output unit reads payload rows 0 to 15 of the low macros through the same
+  read port, only while the decoder leaves the edge memory alone.
 
 Addresses
 ---------
@@ -30,7 +44,7 @@ Addresses
 ==========================  ================================  ====================
 Earlier address (9 bits)    New macro                         New address (8 bits)
 ==========================  ================================  ====================
-symbol {b, w[7:0]}          sym_b<b>                          w
+symbol b, word w = s[8:1]   sym_b<b>                          w
 channel s[8:0]              chn_g<s[0]>                       s[8:1]
 a-priori s[8:0]             apr_g<s[0]>                       s[8:1]
 edge bank g, row r[8:0]     edg<g>_lo, for r < 256            r[7:0]
@@ -61,5 +75,5 @@ and captures the selected word at the next rising edge, so every memory
 keeps one cycle from address register to data register. The macro delivers
 its data after the falling edge, so the select mux, the buffer at each
 ``dout1`` pin and the wire to the capture register share the second half of
-the cycle. The memory read-latency bench measures one cycle for each of the
-five memories and both bank selects.
+the cycle. The memory read-latency bench measured one cycle for each of the
+five memories and both bank selects (run clean-2).

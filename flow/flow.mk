@@ -88,25 +88,37 @@ $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.def flow/gds.py
 
 # HAND-OFF
 # Parasitics come from the sign-off run's own extraction at each corner,
-# since the platform's extraction rules give one nominal corner only
+# since the platform's extraction rules give one nominal corner only.
+# Each mode's SDC is written with its port delays as numbers and read back
+# in a session that has only the netlist, the Liberty views, the slow SPEF
+# and that file. The project's own func.sdc sources procedures from the
+# sign-off installation, so that read must refuse it.
 HANDOFF = build/handoff
 SIGNOFF_OUT = build/signoff/jalap_fec
 SIGNOFF_FLAGS ?= -j 8
 
-flow-handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb flow/abstract.tcl flow/timing_model.tcl
-	mkdir -p $(HANDOFF)
+flow-handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb flow/abstract.tcl flow/timing_model.tcl \
+              flow/handoff_sdc.tcl flow/handoff_sdc_read.tcl
+	mkdir -p $(HANDOFF) $(FLOW_BUILD)/logs
+	rm -f $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc $(HANDOFF)/common.sdc
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/jalap_fec.gds
 	cp $(FLOW_BUILD)/6_final.v $(HANDOFF)/jalap_fec.v
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(HANDOFF)/
 	for corner in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
 	    spef=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef; \
 	    if [ ! -f "$$spef" ]; then echo "flow-handoff: no $$spef from a sign-off run"; exit 1; fi; \
 	    cp $$spef $(HANDOFF)/jalap_fec.$${corner%%:*}.spef; \
 	done
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_abstract.log flow/abstract.tcl
-	CORNER=slow $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_slow.log flow/timing_model.tcl
-	CORNER=typical $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_typical.log flow/timing_model.tcl
-	CORNER=fast $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_fast.log flow/timing_model.tcl
+	CORNER=slow HANDOFF=$(HANDOFF) $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_slow.log flow/timing_model.tcl
+	CORNER=typical HANDOFF=$(HANDOFF) $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_typical.log flow/timing_model.tcl
+	CORNER=fast HANDOFF=$(HANDOFF) $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_fast.log flow/timing_model.tcl
+	for mode in func shift; do \
+	    SDC_MODE=$$mode HANDOFF=$(HANDOFF) $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log flow/handoff_sdc.tcl || exit 1; \
+	    SDC_MODE=$$mode HANDOFF=$(HANDOFF) $(OPENROAD) -log $(FLOW_BUILD)/logs/handoff_sdc_read_$$mode.log flow/handoff_sdc_read.tcl || exit 1; \
+	done
+	! SDC_MODE=func HANDOFF=$(HANDOFF) HANDOFF_SDC=constraints/func.sdc $(OPENROAD) flow/handoff_sdc_read.tcl \
+	    > $(FLOW_BUILD)/logs/handoff_sdc_read_control.log 2>&1
+	grep -q '^handoff_sdc_read: constraints/func.sdc matches ' $(FLOW_BUILD)/logs/handoff_sdc_read_control.log
 
 # SIGN-OFF
 # Every check runs, whatever failed before it, and the target fails at the

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 set corner $env(CORNER)
+set handoff_dir [expr {[info exists env(HANDOFF)] ? $env(HANDOFF) : "build/handoff"}]
 
 # Each corner is written in a session of its own. With both loaded, the
 # fast view takes the slow corner's clock-to-output and hides hold misses.
@@ -8,7 +9,7 @@ set libraries {slow sky130_fd_sc_hd__ss_100C_1v60.lib typical sky130_fd_sc_hd__t
 read_liberty $sc_lib_dir/[dict get $libraries $corner]
 read_liberty $sram_views/${sram_master}_TT_1p8V_25C.lib
 read_db $build_dir/6_final.odb
-read_spef build/handoff/$design.$corner.spef
+read_spef $handoff_dir/$design.$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -16,4 +17,4 @@ read_sdc constraints/func.sdc
 # so the inputs are taken as ideal here
 set_drive 0 [all_inputs]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design build/handoff/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/$design.$corner.lib
