@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/jalap_fec.toml
 
-.PHONY: all cases model-test ber bench mutants latency four-state ci signoff handoff clean
+.PHONY: all cases model-test ber bench mutants latency four-state reset-sweep ci signoff handoff clean
 
 all: ci
 
@@ -38,6 +38,17 @@ four-state:
 	scripts/four_state.sh tests/cases/four_state_bad/output_unit.sv > build/control/four_state_bad.log 2>&1 || true
 	grep -q 'FOUR STATE FAIL' build/control/four_state_bad.log
 
+# Every point of the reset sweep, then the copy that asks for no reload after
+# a clk reset, which must run and fail on the configuration
+SWEEP_BUILD ?= build/control
+
+reset-sweep:
+	SWEEP_BUILD=$(SWEEP_BUILD) scripts/reset_sweep.sh
+	mkdir -p $(SWEEP_BUILD)
+	SWEEP_BUILD=$(SWEEP_BUILD) scripts/reset_sweep.sh --bad > $(SWEEP_BUILD)/reset_sweep_bad.log 2>&1 || true
+	grep -qx 'RESET SWEEP FAIL' $(SWEEP_BUILD)/reset_sweep_bad.log
+	grep -q 'CONFIG still reads' $(SWEEP_BUILD)/reset_sweep_bad.log
+
 include flow/flow.mk
 
 # CI
@@ -48,7 +59,7 @@ ci:
 
 # Rebuilds every stage that changed, to GDS, then the whole sign-off run and
 # the project's own checks
-signoff: flow-signoff
+signoff: flow-signoff reset-sweep
 
 handoff: flow-handoff
 

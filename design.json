@@ -75,9 +75,9 @@
       "+test=reset_pclk",
       "+test=reset_both",
       "+test=back_to_back",
-      "+test=output_stall",
+      "+test=output_stall,few_iterations",
       "+test=extremes",
-      "+test=transfer_cut"
+      "+test=transfer_cut,reset_sweep +sweep_stride=23"
     ]
   },
   "spec": "doc/plan.rst",

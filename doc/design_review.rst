@@ -128,3 +128,62 @@ Second review
      - serious
      - D(0) waits until a configuration has been committed since the clk reset, also while pclk is in reset.
      - ``reset_clk``
+
+Testbench gaps
+--------------
+
+These cases were found by checking the testbench against the specification
+once the design had signed off. Neither needed a change to the design. The
+mutant draw was repeated after the runs that cover them were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - 20
+     - Resets reached only 15 points of a transfer between the clocks, so most clk and pclk cycles of a configuration or status transfer never saw rst_n, prst_n or both at the minimum length of 200 ns.
+     - serious
+     - None in the design. The testbench places each kind of reset at every clk and every pclk cycle of both transfers (333 points) from random start states, with a symbol beat and an APB access in the first cycle after each release. It checks that no port accepts a transfer in reset, that CONFIG never reads a value that was not written, and that the next burst decodes bit-exactly with the configuration that the interface specification names for the case.
+     - ``reset_sweep``: every 23rd point in CI (``+test=transfer_cut,reset_sweep``), all 333 in ``make reset-sweep``, which ``make signoff`` runs, together with a broken register block that must fail
+   * - 21
+     - No run combined ITERATIONS below six with short bursts back to back and dec_ready stalls, where the output and the next burst's first pass meet soonest on the edge memory.
+     - minor
+     - None in the design. Bursts of 1, 400 and 512 symbols run back to back at ITERATIONS 1 to 5, first with dec_ready high for the burst cycle counts, then with each output held up to 1,200 cycles at its first byte and random stalls after it.
+     - ``few_iterations`` (``+test=output_stall,few_iterations``), bit-exact against the model
+   * - 22
+     - With rows 20 and 21 covered, the mutant draw still leaves four of 30 mutants over all modules and two of 20 in control logic alive.
+     - minor
+     - None in the design. No survivor changes what the ports show under the specification, for the reasons below.
+     - Mutant draw: 26 of 30 and 18 of 20 caught, against bars of 26 and 14
+
+The surviving mutants and why no run can catch them:
+
+- ``demap.memory_apriori`` stuck at 1 adds a-priori reads at the address
+  already in the demapper's pipeline. In D(0) the data are replaced by zero,
+  and in later passes every read that the demapper uses still comes at its
+  own cycle.
+- One window-buffer entry clocked on the falling edge (lane 4, entry 6)
+  captures the same register outputs half a cycle early. No read of that
+  entry falls at the edge where it is written.
+- The pclk acknowledge synchronizer of the configuration source without reset
+  on its second stage takes the reset first stage at the first pclk edge of
+  any prst_n. The minimum prst_n is eight pclk periods, and the reset sweep
+  applies exactly that length in every pclk cycle of a transfer.
+- The sequencer flag ``v_finished`` held for one cycle only still starts C(n),
+  because D(n) always finishes first. V(n) starts only after D(n) has
+  written symbol 255 and needs 384 cycles and its pipeline against D's
+  remaining 256 and pipeline. D never waits inside a pass, while an output
+  stall can only hold V(0) back further. The ``few_iterations`` run tries this
+  at ITERATIONS 1 with one-symbol bursts and stalls, and the mutant survives.
+- The start-metric register of lane 2's backward run loading in every cycle
+  but the load cycle ends with the same value. Its sources (the window number,
+  the stored boundary metric and lane 3's first-check metric) do not change
+  between the cycle before the load and the window's start.
+- ``edg1_lo`` selected for reading in every cycle changes only its read data
+  between reads, and every user takes the data in the cycle after its own
+  read. In shift it reads the array too, which no scan chain sees.

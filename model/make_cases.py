@@ -75,7 +75,37 @@ def burst_cases():
                 for s in range(model.SYMBOLS)]
     add("extreme_samples", None, extremes, 512, model.matched_scale(model.sigma_from_esn0(10.0)), 6)
 
+    # SHORT BURST AT EVERY ITERATION COUNT
+    # The bench tells the iteration count in force from the payload alone, so
+    # every count must decode this burst differently
+    payload, sigma, symbols = noisy_burst(17, 8.0, 1017)
+    for iterations in range(1, model.MAX_ITERATIONS + 1):
+        add("short_400_iter_%d" % iterations, payload, symbols, 400, model.matched_scale(sigma), iterations,
+            "8.0", sigma)
+
+    # FULL BURSTS AT TWO AND FOUR ITERATIONS
+    payload, sigma, symbols = noisy_burst(11, 8.0, 1011)
+    for iterations in (2, 4):
+        add("iterations_%d" % iterations, payload, symbols, 512, model.matched_scale(sigma), iterations,
+            "8.0", sigma)
+
+    # ONE-SYMBOL BURSTS AT FEW ITERATIONS
+    payload, sigma, symbols = noisy_burst(18, 10.0, 1018)
+    for iterations in (1, 2):
+        add("short_1_iter_%d" % iterations, payload, symbols, 1, model.matched_scale(sigma), iterations,
+            "10.0", sigma)
+
     return cases
+
+
+def check_iteration_cases(cases, expected):
+    payloads = {}
+    for number, case in enumerate(cases):
+        if case["name"].startswith("short_400_iter_"):
+            payloads.setdefault(expected[number], []).append(case["name"])
+    for names in payloads.values():
+        if len(names) > 1:
+            raise SystemExit("cases %s decode to the same payload" % ", ".join(names))
 
 
 def write_bursts(folder):
@@ -89,8 +119,10 @@ def write_bursts(folder):
         "%-4s  %-5s  %-18s  %-7s  %-5s  %-7s  %-6s  %-10s  %s" % (
             "case", "word", "name", "Es/N0", "sigma", "scale", "length", "iterations", "errors"),
     ]
+    decoded = [model.decode(case["symbols"], case["length"], case["scale"], case["iterations"]) for case in cases]
+    check_iteration_cases(cases, decoded)
     for number, case in enumerate(cases):
-        expected = model.decode(case["symbols"], case["length"], case["scale"], case["iterations"])
+        expected = decoded[number]
         errors = "-" if case["payload"] is None else model.bit_errors(expected, case["payload"])
         index_lines.append("%-4d  %-5d  %-18s  %-7s  %-5s  0x%05x  %-6d  %-10d  %s" % (
             number, 1 + model.CASE_WORDS * number, case["name"], case["esn0"], case["sigma"], case["scale"],

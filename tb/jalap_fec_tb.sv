@@ -29,7 +29,12 @@ module jalap_fec_tb;
     localparam int CASE_SCALE_MIN = 17;
     localparam int CASE_SCALE_ZERO = 18;
     localparam int CASE_EXTREME_SAMPLES = 19;
-    localparam int CASES_USED = 20;
+    localparam int CASE_SHORT_400_ITERATIONS_1 = 20;   // up to 25 for six iterations
+    localparam int CASE_ITERATIONS_2 = 26;
+    localparam int CASE_ITERATIONS_4 = 27;
+    localparam int CASE_SHORT_1_ITERATIONS_1 = 28;
+    localparam int CASE_SHORT_1_ITERATIONS_2 = 29;
+    localparam int CASES_USED = 30;
 
     logic [31:0] case_memory [0:CASE_WORDS*CASE_LIMIT];
 
@@ -764,10 +769,29 @@ module jalap_fec_tb;
             case_length(CASE_SHORT_1) != 1 || case_iterations(CASE_ITERATIONS_1) != 1 ||
             case_iterations(CASE_ITERATIONS_3) != 3 || case_iterations(CASE_ITERATIONS_5) != 5 ||
             case_scale(CASE_SCALE_MAX) != 18'h1FFFF || case_scale(CASE_SCALE_MIN) != 18'h20000 ||
-            case_scale(CASE_SCALE_ZERO) != 18'h00000) begin
+            case_scale(CASE_SCALE_ZERO) != 18'h00000 || case_length(CASE_ITERATIONS_2) != SYMBOLS ||
+            case_iterations(CASE_ITERATIONS_2) != 2 || case_iterations(CASE_ITERATIONS_4) != 4 ||
+            case_length(CASE_SHORT_1_ITERATIONS_1) != 1 || case_iterations(CASE_SHORT_1_ITERATIONS_1) != 1 ||
+            case_length(CASE_SHORT_1_ITERATIONS_2) != 1 || case_iterations(CASE_SHORT_1_ITERATIONS_2) != 2) begin
             fail("tests/cases/bursts.mem does not hold the cases in the order of tests/cases/bursts.txt");
         end
+        for (int iterations = 1; iterations <= 6; iterations++) begin
+            if (case_length(short_case(iterations)) != 400 || case_iterations(short_case(iterations)) != iterations) begin
+                fail($sformatf("case %0d is not the 400-symbol burst at %0d iterations", short_case(iterations),
+                               iterations));
+            end
+        end
     endtask
+
+    function automatic int short_case(int iterations);
+        return CASE_SHORT_400_ITERATIONS_1 + iterations - 1;
+    endfunction
+
+    function automatic int full_case(int iterations);
+        int cases[6] = '{CASE_ITERATIONS_1, CASE_ITERATIONS_2, CASE_ITERATIONS_3, CASE_ITERATIONS_4,
+                         CASE_ITERATIONS_5, CASE_BACK_TO_BACK_0};
+        return cases[iterations - 1];
+    endfunction
 
     // WORKLOAD
     task automatic test_workload();
@@ -1441,10 +1465,339 @@ module jalap_fec_tb;
             end
         end
     endtask
+
+    // FEW ITERATIONS, SHORT BURSTS AND STALLS
+    bit stalling;
+    bit stall_running;
+
+    // Each burst's output waits up to 1,200 cycles at its first byte, so the
+    // next burst's first pass reaches its first edge write, then moves at
+    // random rates
+    task automatic stall_outputs();
+        int choices[4] = '{30, 60, 90, 100};
+        int finished;
+        stall_running = 1'b1;
+        while (stalling) begin
+            ready_percent = 0;
+            while (stalling && !(dec_valid_seen && output_byte == 0)) begin
+                clk_step();
+            end
+            if (!stalling) begin
+                break;
+            end
+            wait_cycles(random_below(1200));
+            finished = bursts_checked;
+            while (stalling && bursts_checked == finished) begin
+                ready_percent = choices[random_below(4)];
+                wait_cycles(20 + random_below(200));
+            end
+        end
+        ready_percent = 100;
+        stall_running = 1'b0;
+    endtask
+
+    task automatic test_few_iterations();
+        int first;
+        int shortest;
+        logic [31:0] cycles_value;
+        for (int iterations = 1; iterations <= 5; iterations++) begin
+            write_ctrl(32'(iterations));
+            wait_config(32'(iterations));
+            shortest = iterations == 1 ? CASE_SHORT_1_ITERATIONS_1 :
+                       iterations == 2 ? CASE_SHORT_1_ITERATIONS_2 : short_case(iterations);
+
+            // Back to back with dec_ready high
+            timing_checks = 1'b1;
+            ready_percent = 100;
+            first = latencies.size();
+            senders++;
+            fork
+                begin
+                    send_case(short_case(iterations));
+                    send_case(full_case(iterations));
+                    senders--;
+                end
+            join_none
+            wait_drained("few iterations");
+            wait_settled();
+            read_status(ADDRESS_CYCLES, cycles_value);
+            $display("ITERATIONS %0d: burst cycles %0d (400 symbols, idle decoder), %0d (512, back to back), CYCLES %0d",
+                     iterations, latencies[first], latencies[first + 1], cycles_value);
+
+            // Back to back with output stalls
+            timing_checks = 1'b0;
+            stalling = 1'b1;
+            senders++;
+            fork
+                begin
+                    send_case(shortest);
+                    send_case(full_case(iterations));
+                    send_case(shortest);
+                    senders--;
+                end
+                stall_outputs();
+            join_none
+            wait_drained("few iterations with stalls");
+            stalling = 1'b0;
+            while (stall_running) begin
+                clk_step();
+            end
+        end
+        wait_settled();
+        check_framing();
+        check_status(ADDRESS_BURSTS, 32'(bursts_since_reset), "BURSTS");
+        $display("checked: ITERATIONS 1 to 5, bursts of 1, 400 and 512 symbols back to back, with and without stalls");
+    endtask
+
+    // RESETS IN EVERY CYCLE OF A TRANSFER
+    // A configuration transfer runs from the request's rise, at the first pclk
+    // edge after the CTRL write, to the acknowledge's fall. One round trip, the
+    // three-cycle commit window and the request's fall crossing back take about
+    // 190 ns, and its points cover 325 ns from the write's last edge. A status
+    // transfer has no mark at the ports, so its points follow the release of a
+    // minimum prst_n, which restarts the status loop, and cover 600 ns, more
+    // than the loop's period and one whole transfer (the copy is at most 500 ns
+    // old).
+    localparam int SWEEP_CONFIG_CLK = 26;
+    localparam int SWEEP_CONFIG_PCLK = 13;
+    localparam int SWEEP_STATUS_CLK = 48;
+    localparam int SWEEP_STATUS_PCLK = 24;
+    localparam int SWEEP_CYCLES = SWEEP_CONFIG_CLK + SWEEP_CONFIG_PCLK + SWEEP_STATUS_CLK + SWEEP_STATUS_PCLK;
+    localparam int SWEEP_POINTS = 3 * SWEEP_CYCLES;
+    localparam real SWEEP_POINT_NS = 150_000.0;
+
+    int sweep_first;
+    int sweep_last;
+    int sweep_stride;
+
+    function automatic int sweep_count();
+        return sweep_last < sweep_first ? 0 : (sweep_last - sweep_first) / sweep_stride + 1;
+    endfunction
+
+    // Point p resets rst_n (kind 0), prst_n (1) or both (2) for p mod 3, in
+    // cycle p div 3 of the list: clk cycles, then pclk cycles, of the
+    // configuration transfer, then of the status transfer
+    task automatic sweep_point(input int point);
+        int kind;
+        int index;
+        bit status_point;
+        bit pclk_aligned;
+        int offset;
+        int start_iterations;
+        int old_iterations;
+        int new_iterations;
+        int expected_iterations;
+        logic [31:0] old_config;
+        logic [31:0] new_config;
+        logic [31:0] expected_config;
+        logic [31:0] value;
+        bit refused;
+        bit background;
+        bit partial;
+        int accepted_before;
+        int first_beat_edge;
+        realtime release_time;
+        string transfer_name;
+        string clock_name;
+
+        kind = point % 3;
+        index = point / 3;
+        status_point = index >= SWEEP_CONFIG_CLK + SWEEP_CONFIG_PCLK;
+        if (status_point) begin
+            index -= SWEEP_CONFIG_CLK + SWEEP_CONFIG_PCLK;
+            pclk_aligned = index >= SWEEP_STATUS_CLK;
+            offset = pclk_aligned ? index - SWEEP_STATUS_CLK : index;
+        end else begin
+            pclk_aligned = index >= SWEEP_CONFIG_CLK;
+            offset = pclk_aligned ? index - SWEEP_CONFIG_CLK : index;
+        end
+
+        // Random start state
+        timing_checks = 1'b0;
+        start_iterations = 1 + random_below(2);
+        write_ctrl(32'(start_iterations));
+        wait_config(32'(start_iterations));
+        ready_percent = 20 + random_below(81);
+        background = random_chance(70);
+        if (background) begin
+            gap_percent = random_below(30);
+            send_case(short_case(start_iterations));
+            gap_percent = 0;
+            wait_cycles(10 + random_below(1100 * start_iterations + 700));
+        end
+
+        // A pclk reset must not let the next burst start on anything but the
+        // reset values, so old and new configurations then carry HOLD
+        old_iterations = 1 + random_below(5);
+        new_iterations = 1 + random_below(kind == 0 ? 2 : 4);
+        if (new_iterations >= old_iterations) begin
+            new_iterations++;
+        end
+        old_config = 32'(old_iterations) | (kind != 0 || random_chance(50) ? CTRL_HOLD : 32'd0);
+        new_config = 32'(new_iterations) | (kind != 0 ? CTRL_HOLD : 32'd0);
+        write_ctrl(old_config);
+        wait_config(old_config);
+        partial = kind != 1 && random_chance(50);
+        if (partial) begin
+            send_range(CASE_SNR_9DB, 0, 1 + random_below(300), 1'b0);
+        end
+
+        // Start of the transfer
+        if (status_point) begin
+            pclk_step();
+            pclk_reset_begin();
+            #(RESET_MINIMUM_NS);
+            pclk_reset_end();
+            apb_free_time = $realtime;
+            new_config = CTRL_RESET;
+        end else begin
+            write_ctrl(new_config);
+        end
+        expected_config = kind == 0 ? new_config : CTRL_RESET;
+        expected_iterations = int'(expected_config[2:0]);
+        allowed_configs = '{32'(start_iterations), old_config, new_config, CTRL_RESET};
+
+        // Into the chosen cycle
+        if (pclk_aligned) begin
+            repeat (offset) @(posedge pclk);
+            #(0.5 + 0.1 * random_below(235));
+        end else begin
+            repeat (offset) @(posedge clk);
+            #(0.5 + 0.1 * random_below(115));
+        end
+        transfer_name = status_point ? "status" : "configuration";
+        clock_name = pclk_aligned ? "pclk" : "clk";
+        $display("sweep point %0d: kind %0d, %s transfer, %s cycle %0d, at %0.2f ns, %0d to %0d iterations", point,
+                 kind, transfer_name, clock_name, offset, $realtime, old_iterations, expected_iterations);
+
+        // Reset, with a symbol beat and an APB access waiting
+        if (kind != 1) begin
+            clk_reset_begin();
+        end
+        if (kind != 0) begin
+            pclk_reset_begin();
+        end
+        release_time = $realtime + RESET_MINIMUM_NS;
+        if (kind != 1) begin
+            senders++;
+            fork
+                begin
+                    send_case(short_case(expected_iterations));
+                    senders--;
+                end
+            join_none
+        end
+        if (kind == 0) begin
+            repeat (4) pclk_step();
+            apb_transfer(1'b0, ADDRESS_STATUS, 32'd0, value, refused);
+            if (!refused) begin
+                fail($sformatf("STATUS read during rst_n returned %08h", value));
+            end
+        end else begin
+            @(posedge pclk);
+            #1;
+            apb_psel = 1'b1;
+            apb_pwrite = 1'b0;
+            apb_paddr = ADDRESS_ID;
+            @(posedge pclk);
+            #1;
+            apb_penable = 1'b1;
+        end
+        if ($realtime > release_time) begin
+            fail("the bench overran the reset");
+        end
+        #(release_time - $realtime);
+        if (kind != 1) begin
+            clk_reset_end();
+        end
+        if (kind != 0) begin
+            pclk_reset_end();
+            apb_idle();
+        end
+        if (kind == 1) begin
+            symbol_free_time = $realtime;
+            senders++;
+            fork
+                begin
+                    send_case(short_case(expected_iterations));
+                    senders--;
+                end
+            join_none
+        end
+
+        // First cycle after the release
+        accepted_before = symbols_accepted;
+        fork
+            begin
+                apb_free_time = $realtime;
+                if (kind == 0) begin
+                    apb_transfer(1'b0, ADDRESS_BURSTS, 32'd0, value, refused);
+                    if (!refused && value != 0) begin
+                        fail($sformatf("BURSTS read right after rst_n returned %0d", value));
+                    end
+                end else begin
+                    check_register(ADDRESS_CTRL, CTRL_RESET, "CTRL read right after prst_n");
+                end
+            end
+            begin
+                first_beat_edge = 0;
+                while (first_beat_edge < 50) begin
+                    @(posedge clk);
+                    first_beat_edge++;
+                    #0.1;
+                    if (symbols_accepted != accepted_before) begin
+                        break;
+                    end
+                end
+                if (first_beat_edge != (kind == 1 ? 1 : 4)) begin
+                    fail($sformatf("first symbol after the release accepted at clk edge %0d, expected %0d",
+                                   first_beat_edge, kind == 1 ? 1 : 4));
+                end
+            end
+        join
+        #1;
+
+        // Configuration named for the case, then the burst on it
+        wait_config(expected_config);
+        wait_drained("burst after a reset in a transfer");
+        ready_percent = 100;
+        wait_settled();
+        check_status(ADDRESS_CONFIG, expected_config, "CONFIG after a reset in a transfer");
+        check_status(ADDRESS_BURSTS, 32'(bursts_since_reset), "BURSTS after a reset in a transfer");
+        check_framing();
+        $display("sweep point %0d done, last case %0d", point, last_case_finished);
+    endtask
+
+    task automatic test_reset_sweep();
+        int count;
+        count = 0;
+        for (int point = sweep_first; point <= sweep_last; point += sweep_stride) begin
+            sweep_point(point);
+            count++;
+        end
+        $display("checked: %0d of %0d reset points, from %0d to %0d in steps of %0d", count, SWEEP_POINTS, sweep_first,
+                 sweep_last, sweep_stride);
+    endtask
+
     // RUN
+    // +test takes a list of tests separated by commas, run one after another
+    // from the same power-on
+    string tests[$];
+    realtime watchdog_ns;
+
+    task automatic split_tests(input string list);
+        int start;
+        start = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list[i] == ",") begin
+                tests.push_back(list.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
+    endtask
+
     initial begin
         int seed;
-        int watchdog_us;
         rst_n = 1'b1;
         prst_n = 1'b1;
         error_count = 0;
@@ -1462,9 +1815,36 @@ module jalap_fec_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
+        split_tests(test_name);
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
         end
+        if (!$value$plusargs("sweep_first=%d", sweep_first)) begin
+            sweep_first = 0;
+        end
+        if (!$value$plusargs("sweep_last=%d", sweep_last)) begin
+            sweep_last = SWEEP_POINTS - 1;
+        end
+        if (!$value$plusargs("sweep_stride=%d", sweep_stride)) begin
+            sweep_stride = 1;
+        end
+        if (sweep_first < 0 || sweep_last >= SWEEP_POINTS || sweep_stride < 1) begin
+            fail($sformatf("sweep points %0d to %0d in steps of %0d, of 0 to %0d", sweep_first, sweep_last,
+                           sweep_stride, SWEEP_POINTS - 1));
+        end
+
+        // Watchdog limit from the tests in the list
+        watchdog_ns = 0.0;
+        foreach (tests[i]) begin
+            if (tests[i] == "reset_sweep") begin
+                watchdog_ns += SWEEP_POINT_NS * sweep_count();
+            end else if (tests[i] == "few_iterations") begin
+                watchdog_ns += 2_500_000.0;
+            end else begin
+                watchdog_ns += 1_200_000.0;
+            end
+        end
+
         random_state = 32'h9E37_79B9 ^ 32'(seed);
         idle_symbols();
         apb_idle();
@@ -1479,22 +1859,26 @@ module jalap_fec_tb;
                 reset_checks = 1'b1;
             end
         join_none
-        power_on(test_name == "reset_both" ? RESET_MINIMUM_NS : 300.0);
+        power_on(tests[0] == "reset_both" ? RESET_MINIMUM_NS : 300.0);
 
-        case (test_name)
-            "workload": test_workload();
-            "stalls": test_stalls();
-            "framing": test_framing();
-            "registers": test_registers();
-            "reset_clk": test_reset_clk();
-            "reset_pclk": test_reset_pclk();
-            "reset_both": test_reset_both();
-            "back_to_back": test_back_to_back();
-            "output_stall": test_output_stall();
-            "extremes": test_extremes();
-            "transfer_cut": test_transfer_cut();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+        foreach (tests[i]) begin
+            case (tests[i])
+                "workload": test_workload();
+                "stalls": test_stalls();
+                "framing": test_framing();
+                "registers": test_registers();
+                "reset_clk": test_reset_clk();
+                "reset_pclk": test_reset_pclk();
+                "reset_both": test_reset_both();
+                "back_to_back": test_back_to_back();
+                "output_stall": test_output_stall();
+                "extremes": test_extremes();
+                "transfer_cut": test_transfer_cut();
+                "few_iterations": test_few_iterations();
+                "reset_sweep": test_reset_sweep();
+                default: fail($sformatf("unknown test %s", tests[i]));
+            endcase
+        end
 
         // Nothing more may come out
         wait_cycles(300);
@@ -1512,8 +1896,9 @@ module jalap_fec_tb;
 
     // WATCHDOG
     initial begin
-        #(1_200_000.0);
-        fail("watchdog: the run did not end within 1.2 ms");
+        #1;
+        #(watchdog_ns);
+        fail($sformatf("watchdog: the run did not end within %0.1f us", watchdog_ns / 1000.0));
         $display("BENCH FAIL (watchdog)");
         $finish;
     end
