@@ -123,9 +123,14 @@ flow-handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb flow/abstract.
 # SIGN-OFF
 # Every check runs, whatever failed before it, and the target fails at the
 # end if any did
-flow-signoff: $(FLOW_BUILD)/6_final.gds
+flow-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png $(FLOW_BUILD)/reports/5_2_tree.rpt
 	status=0; \
 	signoff run signoff/jalap_fec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	TREE_DB=$(FLOW_BUILD)/6_final.odb TREE_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	    $(OPENROAD) -log $(FLOW_BUILD)/logs/6_final_tree.log scripts/clock_tree_report.tcl > /dev/null && \
+	    grep '^tree:' $(FLOW_BUILD)/logs/6_final_tree.log > $(FLOW_BUILD)/reports/6_final_tree.rpt && \
+	    grep -q '^tree: end of report' $(FLOW_BUILD)/reports/6_final_tree.rpt || status=1; \
+	python3 scripts/margin_classes.py $(SIGNOFF_OUT) > $(FLOW_BUILD)/reports/6_final_margin.rpt || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	mkdir -p $(FLOW_BUILD)/cases; \
 	python3 tests/cases/cut_scan_chain.py $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt $(FLOW_BUILD)/cases/scan_cut.v && \
@@ -136,6 +141,12 @@ flow-signoff: $(FLOW_BUILD)/6_final.gds
 	scripts/macro_count.sh $(FLOW_BUILD)/6_final.v || status=1; \
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+# Levels and delay per level of the tree at ss, by branch
+$(FLOW_BUILD)/reports/5_2_tree.rpt: $(FLOW_BUILD)/5_2_cts.odb scripts/clock_tree_report.tcl
+	TREE_DB=$< $(OPENROAD) -log $(FLOW_BUILD)/logs/5_2_tree.log scripts/clock_tree_report.tcl > /dev/null
+	grep '^tree:' $(FLOW_BUILD)/logs/5_2_tree.log > $@
+	grep -q '^tree: end of report' $@
 
 $(FLOW_BUILD)/reports/congestion.rpt: $(FLOW_BUILD)/4_place.odb flow/route_estimate.tcl $(STAGE_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/5_route_estimate.log flow/route_estimate.tcl
