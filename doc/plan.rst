@@ -203,7 +203,9 @@ Decision    384 + pipeline          edge rows t, channel words 0 to 127        e
 - The decision pass reads like V. Lane c packs its bits into payload bytes
   16c to 16c+15 and writes byte i to row i of its edge bank on port 0, in
   byte (c mod 4) of the word. The output unit reads the bytes back in payload
-  order on port 1, only once the decision pass has left rows 0 to 255.
+  order on port 1, only once the decision pass has left rows 0 to 255. The
+  RTL starts the output later, in the cycle after the decision pass has
+  written its last row, which is what the cycle budget below counts.
 
 Start conditions:
 
