@@ -6,6 +6,7 @@ source flow/dont_use.tcl
 source flow/parasitics.tcl
 read_sdc constraints/func.sdc
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
@@ -22,9 +23,164 @@ foreach inst [$block getInsts] {
     }
 }
 
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer leaves by joining its loads to its input net
+proc remove_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+# GATE COPIES
+# The demapper's clock gate drove 685 registers over 1.1 x 0.5 mm, which
+# took four tree levels below it. Each of its four copies drives the
+# registers of one quarter and stands at their centre. The lanes' gates are
+# only moved to the centre of their registers: left where placement put
+# them, one drove a long wire at 1.5 ns, and two copies each gave the
+# channels more clock wire than global routing could take (45 overflows).
+set gate_groups {demap.gate.gate 4}
+for {set lane 0} {$lane < 8} {incr lane} {
+    dict set gate_groups "core/lanes\\\[$lane\\\].lane_unit/gate.gate" 1
+}
+
+proc split_sinks {sinks axis} {
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+foreach {gate_name count} $gate_groups {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        puts stderr "cts: no clock gate $gate_name"
+        exit 1
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [centre [[$iterm getInst] getBBox]] x y
+        lappend sinks [list $x $y $iterm]
+    }
+    set xs [lsort -integer [lmap s $sinks {lindex $s 0}]]
+    set ys [lsort -integer [lmap s $sinks {lindex $s 1}]]
+    set wide [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set groups [list $sinks]
+    if {$count > 1} {
+        set groups [split_sinks $sinks $wide]
+    }
+    if {$count > 2} {
+        set halves $groups
+        set groups {}
+        foreach half $halves {
+            lappend groups {*}[split_sinks $half [expr {1 - $wide}]]
+        }
+    }
+    set copy 0
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / [llength $group]}]
+        if {$copy == 0} {
+            set inst $gate
+            set net $gated_net
+        } else {
+            set inst [odb::dbInst_create $block [$gate getMaster] "${gate_name}_copy$copy"]
+            foreach pin {CLK GATE SCE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+            $net setSigType CLOCK
+            [$inst findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $inst setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        puts [format "cts: %s drives %d registers around (%.0f, %.0f) um" [$inst getName] [llength $group] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr copy
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# TRUNK
+# Left to itself, the tree builder hung every clock gate at the leaves of
+# one tree and delayed the other branches to the deepest gated one, with up
+# to eight delay buffers on a path (5.8 ns of mean insertion delay at ss).
+# Here the clock pin drives three branches from buffers beside it (the large
+# gates, the window buffers' entry gates and the free registers), each gets
+# a tree of its own, and the earlier branches are delayed at the pin.
+set clock_net [[$block findBTerm clk] getNet]
+set branch_sinks {large {} entries {} free {}}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[$inst findITerm GCLK] eq "NULL"} {
+        dict lappend branch_sinks free $iterm
+    } elseif {[string match "*buffer/entry*" $name]} {
+        dict lappend branch_sinks entries $iterm
+    } else {
+        dict lappend branch_sinks large $iterm
+    }
+}
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {[$pin_box yMax] + 12000}]
+set offset -20000
+dict for {branch sinks} $branch_sinks {
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clk_${branch}_root]
+    set net [odb::dbNet_create $block clk_$branch]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {$pin_x + $offset}] $pin_y
+    $buffer setPlacementStatus PLACED
+    incr offset 20000
+    puts "cts: branch $branch of [llength $sinks] sinks from [$buffer getName]"
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # TREES
+# The branches are balanced below, so the builder adds no delay of its own
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+
+# The tree builder buffers the pin's net to the three roots beside it
+# again, which only adds two stages to every branch
+set trunk_buffers {}
+foreach branch [dict keys $branch_sinks] {
+    set net [[[$block findInst clk_${branch}_root] findITerm A] getNet]
+    while {$net ne $clock_net} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[lsearch -exact $trunk_buffers [$driver getName]] < 0} {
+            lappend trunk_buffers [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+foreach name $trunk_buffers {
+    remove_buffer [$block findInst $name]
+}
+puts "cts: trunk buffers removed: $trunk_buffers"
 
 # A leaf net qualifies when no clock gate lies between it and the macro's
 # own clock root
@@ -38,10 +194,6 @@ proc ungated_root {net} {
         if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
         set net [$input getNet]
     }
-}
-
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Each macro pin joins the leaf net of the nearest flop on such a branch.
@@ -76,6 +228,114 @@ dict for {iterm root} $macro_clocks {
     $iterm connect $leaf
     puts [format "cts: %s/%s on %s, %.0f um from its flop" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$leaf getName] [ord::dbu_to_microns $best]]
+}
+
+# PCLK PIN BUFFER
+# The tree's first buffer stands 0.8 mm from the pin, and the port's own
+# driver made the slowest stage of the tree (0.63 ns of wire at ss)
+foreach clock_port {pclk} {
+    set box [[$block findBTerm $clock_port] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {[$box yMax] + 10000}]]]
+    set loads [get_pins -of_objects [get_nets $clock_port] -filter "direction == input"]
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads -location $location \
+        -buffer_name ${clock_port}_pin_buffer -net_name ${clock_port}_pin
+    puts "cts: $clock_port drives [llength $loads] tree roots through a buffer at $location um"
+}
+
+# BRANCH BALANCE
+# Delay cells go ahead of an earlier branch's root, one at a time, until
+# its mean register arrival at the slow corner is within 0.1 ns of the
+# latest branch's
+estimate_parasitics -placement
+set branch_roots {}
+foreach branch [dict keys $branch_sinks] {
+    dict set branch_roots clk_${branch}_root $branch
+}
+set net_branch {}
+proc sink_branch {pin} {
+    global net_branch branch_roots
+    set visited {}
+    set found ""
+    while {$found eq ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        set name [get_full_name $net]
+        if {[dict exists $net_branch $name]} {
+            set found [dict get $net_branch $name]
+            break
+        }
+        lappend visited $name
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} break
+        set cell [get_cells -of_objects $driver]
+        if {[dict exists $branch_roots [get_full_name $cell]]} {
+            set found [dict get $branch_roots [get_full_name $cell]]
+            break
+        }
+        set pin ""
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $input lib_pin_name] in {A CLK}} { set pin $input }
+        }
+        if {$pin eq ""} break
+    }
+    if {$found eq ""} { set found none }
+    foreach name $visited { dict set net_branch $name $found }
+    return $found
+}
+
+set branch_pins {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    dict lappend branch_pins [sink_branch $pin] $pin
+}
+dict for {branch pins} $branch_pins {
+    puts "cts: branch $branch has [llength $pins] register clock pins"
+}
+
+proc branch_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [sta::pin_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set means {}
+foreach branch [dict keys $branch_sinks] {
+    dict set means $branch [branch_mean [dict get $branch_pins $branch]]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "cts: branch means %s, target %.3f ns" $means $target]
+
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1}
+foreach branch [dict keys $branch_sinks] {
+    set pins [dict get $branch_pins $branch]
+    set root [get_cells clk_${branch}_root]
+    set root_inst [sta::sta_to_db_inst $root]
+    lassign [$root_inst getLocation] root_x root_y
+    for {set step 0} {$step < 16} {incr step} {
+        set mean [branch_mean $pins]
+        if {$target - $mean < 0.1} break
+        insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins -of_objects $root -filter "lib_pin_name == A"] \
+            -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+            -buffer_name clk_${branch}_delay -net_name clk_${branch}_delay
+        set delay [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $root -filter "lib_pin_name == A"]]]
+        set delay_inst [[$delay getFirstOutput] getInst]
+        set kept 0
+        foreach cell $delay_cells {
+            $delay_inst swapMaster [$db findMaster $cell]
+            if {[branch_mean $pins] < $target + 0.05} {
+                set kept 1
+                break
+            }
+        }
+        if {!$kept} {
+            remove_buffer $delay_inst
+            break
+        }
+        puts [format "cts: %s ahead of branch %s, mean %.3f ns" $cell $branch [branch_mean $pins]]
+    }
 }
 
 # TIMING REPAIR
