@@ -5,7 +5,8 @@ Each row is one run of the flow, named by the last stage that it
 reached. The commit is the one checked out when the run started; a plus
 sign marks flow scripts that were changed and not yet committed. Slacks
 are at ss for setup and over both corners for hold, from the stage's own
-report (estimates before routing, the flow's extraction after it). Overflow is the global
+report (estimates before routing, the flow's extraction after it; for the
+tree-N runs and clean-3, the global-route stage's). Overflow is the global
 router's total. Areas are the stage's design area.
 
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
@@ -28,6 +29,11 @@ route-6     d416ff6   ECO and GDS, signoff-1              +0.83     0.00  +0.02 
 clean-1     642fcd6   make signoff from a clean clone     +0.83     0.00  +0.02     0         0      2,516,919 (51%)
 route-7     89e3396   two ECO rounds and GDS, signoff-2   +0.82     0.00  +0.01     0         0      2,517,294 (51%)
 clean-2     2a93779   make signoff, SIGNOFF PASS          +0.83     0.00  +0.05     0         0      2,517,502 (51%)
+tree-3      4ddc1db+  global route, pin buffers           +0.43     0.00  -0.09     0         n/a    2,511,515 (51%)
+tree-6      2e09487+  detailed route, three branches      +0.61     0.00  -0.01     40        0      2,504,049 (51%)
+tree-8      863d03c+  global route, no lane copies        -0.83     -9.8  +0.05     0         n/a    n/a
+tree-10     fd845ed+  global route, adopted tree          +0.61     0.00  0.00      0         n/a    2,505,725 (51%)
+clean-3     fd845ed   make signoff, stopped in routing    +0.19     0.00  -0.12     0         n/a    2,514,169 (51%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -48,3 +54,4 @@ the same flow with antenna repair allowed the global route's overflow.
 * route_first.rst: global and detailed routing, the ECO rounds and the sign-off run on round 6_0 (runs route-4, route-5)
 * signoff_first.rst: the final ECO round and the first whole sign-off run (runs route-6, signoff-1)
 * signoff_second.rst: make signoff from a clean clone, and the two-round ECO from the kit's per-corner extraction (runs clean-1, route-7, signoff-2, clean-2, signoff-3)
+* cts_trunk.rst: the clock tree read by branch and level, and ten attempts at its insertion delay (runs tree-1 to tree-10; tree-10 adopted)

@@ -13,21 +13,29 @@ a byte at a time. The block is built for sky130hd at 80 MHz, with ten
 `make signoff` at commit 2a93779 (run clean-2) rebuilt the level to GDS and
 ended **SIGNOFF PASS** (29 checks passed, in both modes at every corner),
 and the project's own scripts passed. That run was not from an empty build:
-it was made in the clone of run clean-1, a clean clone of
-commit 642fcd6 whose `make signoff` had rebuilt everything from an empty
-build in one command (SIGNOFF OPEN then, with clocks and electrical on the
-pending list); after the pull, make rebuilt the extractions, both ECO rounds
-and the GDS, whose inputs had changed, while the scripts of every earlier
-stage are unchanged since 642fcd6. Lock is not applicable in a clone outside
-the project's folder, so the same databases were judged again in the
-project's folder (run signoff-3, `--record`): SIGNOFF PASS with lock
-passed and the same figures. The pending list is empty: the locked
-`cells = 74000` is a ceiling at twice the first estimate, from which the
-size check takes its bar, and the plan corrects the planned size to about
-52,000 cells (Size and timing). The locked limits also hold the outline as
-a goal (die area at most 5,040,000 um2). Figures in the table come
-from run signoff-3 unless another source is named; run records are in
-`runs/`.
+it was made in the clone of run clean-1 (a clean clone of commit 642fcd6
+whose `make signoff` had rebuilt everything from an empty build), and make
+rebuilt only the extractions, both ECO rounds and the GDS. The same
+databases, judged again in the project's folder with lock (run signoff-3,
+`--record`), gave SIGNOFF PASS. Figures in the table come from run
+signoff-3 unless another source is named; run records are in `runs/`.
+
+Since then the clock tree has been rebuilt (commit 936b9bc, run tree-10 in
+`runs/cts_trunk.rst`): at the tree stage the mean clk insertion delay at ss
+fell from 5.74 to 4.09 ns and the largest from 6.36 to 4.65 ns, with half the
+hold buffers and no global-route overflow. The bench has gained a reset
+sweep over every cycle of both transfers and runs at ITERATIONS 1 to 5, the
+met5 supply straps reach the die edge, and the hand-off SDC stands alone.
+`make signoff` from an empty build at 936b9bc (run clean-4, with
+`--release --record`) was started in a fresh clone beside the project's
+checkout; its result is not in this commit, so the figures below are from
+the earlier tree.
+
+The pending list is empty: the locked `cells = 74000` is a ceiling at twice
+the first estimate, from which the size check takes its bar, and the plan
+corrects the planned size to about 52,000 cells (Size and timing). The
+locked limits also hold the outline as a goal (die area at most 5,040,000
+um2, met by the 5,039,381 um2 die).
 
 ## Targets and results
 
@@ -79,7 +87,7 @@ test, named in its commit message.
 | `tests/cases/` | burst, multiplier and demapper vectors made by the model, deliberately broken test inputs |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | memory latency, four-state and floorplan checks |
+| `scripts/` | memory latency, four-state, reset sweep and floorplan checks; tree, path-class, insertion-delay and port-timing reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, memory map, review table, integration notes |
 | `runs/` | run table and run records |
@@ -98,26 +106,30 @@ The test command, which CI runs, is
 
     make ci
 
-It took 16.4 and 19.4 minutes from a clean clone with an empty HOME on
-commits 2d3d9e8 and fcc2bf9, on 7 of the machine's cores while other runs
-held the rest, with its five targets side by side
-(`make -j 5` inside `make ci`); run one after another they took 25 to 30
-minutes (commits 9280117 and 17180f9). It runs the
-model's own tests, the testbench with coverage and mutants through
+It took 20 minutes from a clean clone with an empty HOME on commit 936b9bc,
+while two flow runs held the machine's cores, with its five targets side by
+side (`make -j 5` inside `make ci`). It runs the model's own tests, the
+testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
 read-latency bench (and its broken copy, which must fail), the four-state
 reset simulation (and its broken copy), and the flow through placement with
-the floorplan check and `signoff run --early` on the placed database.
+the floorplan check and `signoff run --early` on the placed database. The
+bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
+`+test=transfer_cut,reset_sweep +sweep_stride=23`; `make signoff` runs all
+333 through `make reset-sweep`, which took 13.7 minutes on four cores from an
+empty build folder and requires a register block that asks for no reload
+after a clk reset to fail it.
 
 | Target | What it does |
 |---|---|
 | `make cases` | regenerate the test vectors from the model |
 | `make bench` | the testbench under `signoff` |
 | `make latency`, `make four-state` | the memory and reset checks |
+| `make reset-sweep` | all 333 points of the reset sweep, and a broken register block, which must fail |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-gds` | scan, clock trees, global and detailed routing, extraction, ECO and GDS |
-| `make signoff` | everything above from a clean build, then `signoff run` in both modes at every corner, the scan shift simulation (and a cut chain, which must fail), the four-state and memory checks, the macro count and the floorplan check on the final database |
-| `make handoff` | GDS, LEF abstract, Liberty views for ss, tt and ff (one session each), netlist, SPEF of each corner from the sign-off run, SDC of both modes, in `build/handoff/` |
+| `make signoff` | everything above from a clean build, then `signoff run` in both modes at every corner, the tree and path-class reports, the scan shift simulation (and a cut chain, which must fail), the four-state and memory checks, the macro count, the floorplan check on the final database and the whole reset sweep |
+| `make handoff` | GDS, LEF abstract, Liberty views for ss, tt and ff (one session each), netlist, SPEF of each corner from the sign-off run, and a stand-alone SDC of each mode read back in a plain session, in `build/handoff/` |
 
 `make signoff` ran from a clean clone of commit 642fcd6 in one command
 (run clean-1): 170 minutes on 8 cores, of which placement 15, detailed
@@ -127,22 +139,30 @@ minutes and the sign-off run 49.
 
 ## Open items
 
-- Thin margins at sign-off: clock slew 147.1 ps against 150 at tt on the
-  leaf net of `apr_pair.one_bank.selected_bank`, which no ECO step touches,
-  and hold +0.054 ns at ff.
-- The passing run clean-2 was incremental on the build of clean-1 (see
-  above); a single `make signoff` from an empty build at 2a93779 or later
-  has not run. The stages it reused have the same scripts at both commits,
-  and clean-1 showed them reproduce exactly.
-- The clock source latency at ss is about 5.2 ns (mean register arrival),
-  so the 5% derate acts on a large base.
-- Four mutants of the draw over all modules survive, with no check found
-  at the ports that the specification supports for them: extra a-priori reads
-  whose data D(0) forces to zero (demapper), one window-buffer entry clocked
-  on the falling edge (its inputs are registers, so it captures the same
-  value), an acknowledge synchronizer stage without reset (any reset of the
-  specified length clocks it clear), and a sequencer flag that D always
-  outruns. Two control mutants survive for like reasons (a boundary-metric
-  load whose source is stable, an idle macro read).
-- IR drop is judged with the grid fed over all its met5 pins, as the block's
-  pins; the parent's real feed points are not known here.
+- No `make signoff` from an empty build has finished at a commit that holds
+  the new tree, the reset sweep and the outline goal. Run clean-4 (936b9bc)
+  was started; run clean-3 (fd845ed, the earlier tree) was started beside it
+  and stopped in detailed routing to leave the machine to clean-4. Its
+  stages up to global routing gave the figures of clean-2 again (1,239 hold
+  buffers at the tree, +0.19 and -0.12 ns at global route).
+- The new tree has been judged at the tree stage and at global route only.
+  Its routed, extracted and signed-off figures (clock slew, port skew, hold)
+  are not known yet. Run tree-6, with the same trunk, routed to 0 violations.
+- Release 1.0 is not declared: it needs the release check on the database of
+  a passing run from an empty build, and the hand-off views and integration
+  figures from that database. The integration notes give the figures of
+  clean-2.
+- Thin margins at sign-off with the earlier tree: clock slew 147.1 ps against
+  150 at tt on the leaf net of `apr_pair.one_bank.selected_bank`, and hold
+  +0.054 ns at ff.
+- Four mutants of the draw over all modules and two in control logic
+  survive, each argued in the design review (Testbench gaps) as showing
+  nothing at the ports; the arguments rest on reading the RTL, not on proofs.
+- The reset sweep's status-transfer window ends 7 to 24 ns after the last
+  whole status transfer that it covers, so its margin at that end is thin.
+  Its no-mixed-configuration check rests on CONFIG reads and the next
+  burst's bytes, so a mix committed and replaced before the next burst
+  starts, while HOLD is set, could go unseen.
+- IR drop is judged with the grid fed over all its met5 pins at an ideal
+  supply. Fed from the strap ends, as the parent must, an estimate adds
+  about 0.32% (integration notes).
