@@ -34,6 +34,7 @@ tree-6      2e09487+  detailed route, three branches      +0.61     0.00  -0.01 
 tree-8      863d03c+  global route, no lane copies        -0.83     -9.8  +0.05     0         n/a    n/a
 tree-10     fd845ed+  global route, adopted tree          +0.61     0.00  0.00      0         n/a    2,505,725 (51%)
 clean-3     fd845ed   make signoff, stopped in routing    +0.19     0.00  -0.12     0         n/a    2,514,169 (51%)
+clean-4     936b9bc   make signoff, SIGNOFF FAIL          +1.01     0.00  +0.02     0         0      2,509,346 (51%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -54,4 +55,5 @@ the same flow with antenna repair allowed the global route's overflow.
 * route_first.rst: global and detailed routing, the ECO rounds and the sign-off run on round 6_0 (runs route-4, route-5)
 * signoff_first.rst: the final ECO round and the first whole sign-off run (runs route-6, signoff-1)
 * signoff_second.rst: make signoff from a clean clone, and the two-round ECO from the kit's per-corner extraction (runs clean-1, route-7, signoff-2, clean-2, signoff-3)
+* signoff_third.rst: make signoff from an empty build with the new tree, and the earlier tree beside it (runs clean-3, clean-4), with the final tree and the worst slack by path class
 * cts_trunk.rst: the clock tree read by branch and level, and ten attempts at its insertion delay (runs tree-1 to tree-10; tree-10 adopted)
