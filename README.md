@@ -161,7 +161,7 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
   so the release check needs a run of its own after a recorded one. The
   hand-off views have not been written from a database of the new tree, and
   the integration notes still give the figures of clean-2, whose tree had
-  about 1.3 ns more insertion delay.
+  about 1.5 ns more insertion delay.
 - Margins at sign-off: clock slew 145.3 ps against 150 at tt
   (`apr_pair.one_bank.selected_bank$_DFFE_PP_`), hold +0.066 ns in func at ff, and removal +0.016 ns in shift at ss.
 - Four mutants of the draw over all modules and two in control logic
