@@ -37,6 +37,11 @@ The sign-off run on clean-4's databases ended ``SIGNOFF FAIL``, with lock applie
 
     SIGNOFF FAIL jalap_fec (not signed off): 27 passed; failed: antenna, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
+The project's scripts that follow the sign-off run in ``make flow-signoff``
+passed: the scan shift simulation on the final netlist and its failure on a
+cut chain, four-state, memory latency, the macro count (10, none of 512x32)
+and the floorplan check (utilization 47.98%, outline 1.399:1).
+
 Figures against the earlier tree (signoff-3 on the databases of clean-2):
 
 ============================  ==============  ==============

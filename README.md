@@ -18,10 +18,10 @@ the same build, which rebuilt nothing. That sign-off run ended **SIGNOFF
 FAIL** on two physical misses: one net over an antenna rule
 (`edg0_macro_read_data_1[23]`) and one macro input 14 ps over the slew limit
 at ss (`chn_g0/sram/din0[17]`, 1.514 ns against 1.5). Every other check
-passed, with lock applied, in both modes at every corner, and the scan shift
-simulation passed on the final netlist; the project's other scripts (the
-cut-chain control, four-state, memory latency, macro count and floorplan
-check) were still running when this was written.
+passed, with lock applied, in both modes at every corner, and the project's
+scripts passed: the scan shift simulation on the final netlist and its
+failure on a cut chain, four-state, memory latency, the macro count (10,
+none of 512x32) and the floorplan check.
 The whole reset sweep, the last part of `make signoff`, passed in the same
 clone at the same commit. The earlier tree's databases signed off (run
 clean-2 at 2a93779, judged again as signoff-3: SIGNOFF PASS). The record is
@@ -49,13 +49,13 @@ named.
 | Antenna rules | 1 net over: `edg0_macro_read_data_1[23]` on met1 at `_2635_/A1` (side-area ratio 1,887 against 400) | clean-4, antenna |
 | Static IR drop at most 3% per rail | 0.04% (0.72 mV) at 118.8 mW, grid fed over its met5 pins, macros at 5 mW each | clean-4, power and ir |
 | Burst cycle count at most 7,800 | 6,886 | clean-4, bench and goals |
-| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, clean-2 |
-| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, clean-2 |
-| Outline 1.4:1 at 48% starting utilization; die at most 5,040,000 um2 | 2,630.28 x 1,879.52 um core (1.399:1), 5,039,381 um2 die, 50.8% routed | floorplan check, clean-2; clean-4, placement and goals |
-| Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check, clean-2 |
+| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, clean-4 |
+| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, clean-4 |
+| Outline 1.4:1 at 48% starting utilization; die at most 5,040,000 um2 | 2,630.28 x 1,879.52 um core (1.399:1), 5,039,381 um2 die, 50.8% routed | floorplan check, clean-4; clean-4, placement and goals |
+| Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check, clean-4 |
 | Planned size about 52,000 cells (the plan's correction of the first estimate of 37,000; the locked ceiling is 74,000) | 51,954 cells at synthesis, 62,397 placed with scan, tree, repair and diodes | clean-4, size and placement; the plan gives the reason |
-| Eight scan chains, clk and pclk apart | shift simulation passes on the final netlist (clean-4), and fails with a chain cut (clean-2) | scan shift script |
-| Four-state reset simulation | no control output unknown after reset | four-state script, clean-2 |
+| Eight scan chains, clk and pclk apart | shift simulation passes on the final netlist, and fails with a chain cut | scan shift script, clean-4 |
+| Four-state reset simulation | no control output unknown after reset | four-state script, clean-4 |
 | Resets at every clk and pclk cycle of a transfer | 333 of 333 points pass; a register block that asks for no reload after a clk reset fails | reset sweep, clean-4 |
 | Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | clean-4, bench and gatesim |
 | Coverage at least 90% of lines and branches | 100% lines, 99.4% branches | clean-4, coverage |
