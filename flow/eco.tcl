@@ -28,6 +28,60 @@ set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacit
 puts [format "eco: extracted setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
     $setup_before $hold_before $electrical_before]
 
+# The last round writes its database only with no antenna violation left
+set eco_last [expr {[info exists env(ECO_LAST)] && $env(ECO_LAST)}]
+
+# ANTENNAS
+# Nets that check_antennas lists, each with the pins it lists under it
+proc antenna_nets {report} {
+    set nets {}
+    set net ""
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            dict set nets $net {}
+        } elseif {$net ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            dict lappend nets $net $pin
+        }
+    }
+    close $in
+    return $nets
+}
+proc pin_location {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+# Macro pins on the nets that break the rules at the start of the round.
+# The macros' LEF gives their outputs no diffusion and their inputs a gate
+# area of 0.06 um2, so a long net at a macro pin stays unprotected however
+# many diodes it gets: run clean-4 left edg0_macro_read_data_1[23] (a dout1
+# pin to a mux input) at a ratio of 1,887 against 400 after three rounds of
+# diodes, and put 50 diodes on chn_g0/sram/din0[17], whose slew then broke
+# the limit. A buffer at the macro pin leaves only a stub there.
+set antenna_before [check_antennas -report_file $build_dir/reports/${eco_out}_antenna_before.rpt]
+set antenna_macro_outputs {}
+set antenna_macro_inputs {}
+dict for {net_name pins} [antenna_nets $build_dir/reports/${eco_out}_antenna_before.rpt] {
+    set net [get_nets -quiet $net_name]
+    if {$net eq ""} {
+        puts stderr "eco: antenna report names net $net_name, which is not in the design"
+        exit 1
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match sky130_sram_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            dict set antenna_macro_outputs [get_full_name $driver] [get_full_name $net]
+        }
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[string match sky130_sram_* [get_property [get_cells -of_objects $load] ref_name]]} {
+            dict set antenna_macro_inputs [get_full_name $load] 1
+        }
+    }
+}
+puts "eco: $antenna_before antenna violations at the start, [dict size $antenna_macro_outputs] macro outputs and [dict size $antenna_macro_inputs] macro inputs on their nets"
+
 # WHAT THE EXTRACTION SHOWS
 # Pins over the slew or capacitance limit: the cells that drive their
 # nets, and macro outputs among the drivers. Clock nets are left to the
@@ -193,7 +247,7 @@ puts "eco: [llength $macro_outputs] macro outputs over their limits, [llength $u
 # Only new and resized cells may move, and only nets whose pins changed
 # lose their wires before the incremental routes
 if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before > 0 || [llength $unbuffered_inputs] || $reset_delays_missing
-    || [dict size $trunk_sinks] || [dict size $port_early] || [dict size $port_late]} {
+    || [dict size $trunk_sinks] || [dict size $port_early] || [dict size $port_late] || $antenna_before > 0} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -237,11 +291,15 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
     set_max_transition 1.5 [current_design]
     puts "eco: $sized drive strengths raised, [dict size $unsized] drivers left over the limits with margin ([dict keys $unsized])"
 
-    # A driver with no larger size (a buf_16 on the scan enable's tree at
-    # 1.503 ns, a hold delay cell; run signoff-2) drives a buffer placed at
-    # the centre of its loads, which then takes the loads
+    # A driver with no larger size drives a buffer, which then takes the
+    # loads. For a buffer with many loads (a buf_16 on the scan enable's
+    # tree at 1.503 ns, run signoff-2) it stands at the centre of the load
+    # pins. A delay cell is weak, and it keeps a short wire only with the
+    # buffer beside it: five hold delay cells of chn_g0, left over the
+    # limit with margin in run clean-4, drive macro pins across the macro.
     set load_buffers 0
     dict for {name cell} $unsized {
+        set delay_cell [regexp {__(dly|clkdly)} [get_property $cell ref_name]]
         foreach driver [get_pins -of_objects $cell -filter "direction == output"] {
             set net [get_nets -quiet -of_objects $driver]
             if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
@@ -250,19 +308,23 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
             set loads 0
             foreach iterm [[sta::sta_to_db_net $net] getITerms] {
                 if {[$iterm isOutputSignal]} continue
-                set box [[$iterm getInst] getBBox]
+                set box [$iterm getBBox]
                 set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
                 set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
                 incr loads
             }
             if {$loads == 0} continue
-            set location [list [ord::dbu_to_microns [expr {round($x / $loads)}]] [ord::dbu_to_microns [expr {round($y / $loads)}]]]
+            if {$delay_cell} {
+                set location [pin_location $driver]
+            } else {
+                set location [list [ord::dbu_to_microns [expr {round($x / $loads)}]] [ord::dbu_to_microns [expr {round($y / $loads)}]]]
+            }
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_full_name $net] -location $location \
                 -buffer_name eco_load_buffer_$load_buffers -net_name eco_load_net_$load_buffers
             incr load_buffers
         }
     }
-    puts "eco: $load_buffers buffers at the centre of the loads of drivers with no larger size"
+    puts "eco: $load_buffers buffers for drivers with no larger size"
 
     # MACRO OUTPUTS
     # A macro output whose extracted load is over its limit gets a buffer
@@ -280,6 +342,24 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
             -buffer_name eco_macro_buffer_$macro_buffers -net_name eco_macro_net_$macro_buffers
         incr macro_buffers
     }
+
+    # ANTENNA BUFFERS AT MACRO PINS
+    # A macro output drives a buffer at its pin, which then takes the
+    # loads; a macro input takes its own buffer at its pin
+    set antenna_buffers 0
+    dict for {name net_name} $antenna_macro_outputs {
+        if {[lsearch -exact $macro_outputs $name] >= 0} continue
+        insert_buffer -buffer_cell $read_buffer -net $net_name -location [pin_location [get_pins $name]] \
+            -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
+        incr antenna_buffers
+    }
+    foreach name [dict keys $antenna_macro_inputs] {
+        set pin [get_pins $name]
+        insert_buffer -buffer_cell $read_buffer -load_pins $pin -location [pin_location $pin] \
+            -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
+        incr antenna_buffers
+    }
+    puts "eco: $antenna_buffers antenna buffers at macro pins"
 
     # PORT BUFFERS
     # Every input port drives a buffer alone. A scan input rewired to its
@@ -453,12 +533,16 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
     detailed_route \
         -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
 
-    # Rerouted long nets can break the antenna rules again
-    for {set round 1} {$round <= 3 && [check_antennas -report_file $build_dir/reports/${eco_out}_antenna.rpt] > 0} {incr round} {
+    # Rerouted long nets can break the antenna rules again. The count is
+    # taken after every route, so that the last one is known.
+    set antenna_left [check_antennas -report_file $build_dir/reports/${eco_out}_antenna.rpt]
+    for {set round 1} {$round <= 3 && $antenna_left > 0} {incr round} {
         repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
         detailed_route \
             -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
+        set antenna_left [check_antennas -report_file $build_dir/reports/${eco_out}_antenna.rpt]
     }
+    puts "eco: $antenna_left antenna violations after the round's repairs"
     filler_placement $fill_cells
     global_connect
 
@@ -473,7 +557,13 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
         [sta::worst_slack -max] [sta::worst_slack -min] \
         [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 } else {
+    set antenna_left 0
     puts "eco: nothing to repair"
+}
+if {$eco_last && $antenna_left > 0} {
+    write_db $build_dir/${eco_out}_failed.odb
+    puts stderr "eco: $antenna_left antenna violations left in the last round (reports/${eco_out}_antenna.rpt); database written as ${eco_out}_failed.odb"
+    exit 1
 }
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

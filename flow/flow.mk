@@ -73,14 +73,20 @@ $(FLOW_BUILD)/%.fast.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
 	EXTRACT_IN=$* EXTRACT_CORNER=fast $(OPENROAD) -log $(FLOW_BUILD)/logs/$*_extract_fast.log flow/extract.tcl
 
 # ECO
-# The last fixes on the routed database, from its extraction, in two
-# rounds: the second starts from the first one's database and extraction,
-# and copies the database when nothing is left to fix.
+# The last fixes on the routed database, from its extraction, in three
+# rounds: each starts from the database and extraction of the one before,
+# and copies the database when nothing is left to fix. In run clean-4 the
+# second and last round's diodes put one macro pin over the slew limit,
+# which only the sign-off run saw; the third round sees the second's
+# extraction. The last round stops on an antenna violation left.
 $(FLOW_BUILD)/6_0_eco.odb $(FLOW_BUILD)/6_0_eco.def $(FLOW_BUILD)/6_0_eco.v &: $(FLOW_BUILD)/5_4_route.odb $(FLOW_BUILD)/5_4_route.slow.spef $(FLOW_BUILD)/5_4_route.fast.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
 	ECO_IN=5_4_route ECO_OUT=6_0_eco $(OPENROAD) -log $(FLOW_BUILD)/logs/6_0_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/6_0_eco.odb $(FLOW_BUILD)/6_0_eco.slow.spef $(FLOW_BUILD)/6_0_eco.fast.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
-	ECO_IN=6_0_eco ECO_OUT=6_final $(OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl
+$(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.def $(FLOW_BUILD)/6_1_eco.v &: $(FLOW_BUILD)/6_0_eco.odb $(FLOW_BUILD)/6_0_eco.slow.spef $(FLOW_BUILD)/6_0_eco.fast.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
+	ECO_IN=6_0_eco ECO_OUT=6_1_eco $(OPENROAD) -log $(FLOW_BUILD)/logs/6_1_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.slow.spef $(FLOW_BUILD)/6_1_eco.fast.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
+	ECO_IN=6_1_eco ECO_OUT=6_final ECO_LAST=1 $(OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl
 
 # GDS
 $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.def flow/gds.py
