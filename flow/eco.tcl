@@ -53,34 +53,38 @@ proc pin_location {pin} {
     return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-# Macro pins on the nets that break the rules at the start of the round.
-# The macros' LEF gives their outputs no diffusion and their inputs a gate
-# area of 0.06 um2, so a long net at a macro pin stays unprotected however
-# many diodes it gets: run clean-4 left edg0_macro_read_data_1[23] (a dout1
-# pin to a mux input) at a ratio of 1,887 against 400 after three rounds of
-# diodes, and put 50 diodes on chn_g0/sram/din0[17], whose slew then broke
-# the limit. A buffer at the macro pin leaves only a stub there.
+# Pins that still break the rules at the start of the round, the last
+# round's diodes notwithstanding. Run clean-4 left edg0_macro_read_data_1[23]
+# at a side-area ratio of 1,887 against 400 on met1 at a mux input after
+# three rounds of diodes: 340 um of met1 along one row reach the gate before
+# any via, and the diodes beside it joined the net higher up. A macro input
+# has a gate area of only 0.06 um2 in the run-time LEF, and 50 diodes went
+# onto chn_g0/sram/din0[17], whose slew then broke the limit. Each such pin
+# (clock pins aside) gets a buf_16 beside it, whose input gate of
+# 1.485 um2 takes the long wire at a twelfth of a mux input's ratio and a
+# twenty-fifth of a macro input's, and whose output leaves only a stub.
 set antenna_before [check_antennas -report_file $build_dir/reports/${eco_out}_antenna_before.rpt]
-set antenna_macro_outputs {}
-set antenna_macro_inputs {}
+set antenna_pins {}
 dict for {net_name pins} [antenna_nets $build_dir/reports/${eco_out}_antenna_before.rpt] {
     set net [get_nets -quiet $net_name]
     if {$net eq ""} {
         puts stderr "eco: antenna report names net $net_name, which is not in the design"
         exit 1
     }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        if {[string match sky130_sram_* [get_property [get_cells -of_objects $driver] ref_name]]} {
-            dict set antenna_macro_outputs [get_full_name $driver] [get_full_name $net]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    foreach pin_name $pins {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
         }
-    }
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        if {[string match sky130_sram_* [get_property [get_cells -of_objects $load] ref_name]]} {
-            dict set antenna_macro_inputs [get_full_name $load] 1
+        if {$pin eq ""} {
+            puts stderr "eco: antenna report names pin $pin_name, which is not in the design"
+            exit 1
         }
+        dict set antenna_pins [get_full_name $pin] 1
     }
 }
-puts "eco: $antenna_before antenna violations at the start, [dict size $antenna_macro_outputs] macro outputs and [dict size $antenna_macro_inputs] macro inputs on their nets"
+puts "eco: $antenna_before antenna violations at the start, [dict size $antenna_pins] pins on their nets to buffer"
 
 # WHAT THE EXTRACTION SHOWS
 # Pins over the slew or capacitance limit: the cells that drive their
@@ -343,23 +347,15 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
         incr macro_buffers
     }
 
-    # ANTENNA BUFFERS AT MACRO PINS
-    # A macro output drives a buffer at its pin, which then takes the
-    # loads; a macro input takes its own buffer at its pin
+    # ANTENNA BUFFERS
     set antenna_buffers 0
-    dict for {name net_name} $antenna_macro_outputs {
-        if {[lsearch -exact $macro_outputs $name] >= 0} continue
-        insert_buffer -buffer_cell $read_buffer -net $net_name -location [pin_location [get_pins $name]] \
-            -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
-        incr antenna_buffers
-    }
-    foreach name [dict keys $antenna_macro_inputs] {
+    foreach name [dict keys $antenna_pins] {
         set pin [get_pins $name]
-        insert_buffer -buffer_cell $read_buffer -load_pins $pin -location [pin_location $pin] \
+        insert_buffer -buffer_cell $antenna_buffer -load_pins $pin -location [pin_location $pin] \
             -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
         incr antenna_buffers
     }
-    puts "eco: $antenna_buffers antenna buffers at macro pins"
+    puts "eco: $antenna_buffers antenna buffers beside the pins left over the rules"
 
     # PORT BUFFERS
     # Every input port drives a buffer alone. A scan input rewired to its

@@ -48,4 +48,5 @@ set grt_adjustment_met4 0.05
 set route_threads 8
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_buffer sky130_fd_sc_hd__buf_16
 set eco_hold_margin 0.05
