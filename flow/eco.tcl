@@ -63,28 +63,40 @@ proc pin_location {pin} {
 # (clock pins aside) gets a buf_16 beside it, whose input gate of
 # 1.485 um2 takes the long wire at a twelfth of a mux input's ratio and a
 # twenty-fifth of a macro input's, and whose output leaves only a stub.
-set antenna_before [check_antennas -report_file $build_dir/reports/${eco_out}_antenna_before.rpt]
-set antenna_pins {}
-dict for {net_name pins} [antenna_nets $build_dir/reports/${eco_out}_antenna_before.rpt] {
-    set net [get_nets -quiet $net_name]
-    if {$net eq ""} {
-        puts stderr "eco: antenna report names net $net_name, which is not in the design"
-        exit 1
-    }
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-    foreach pin_name $pins {
-        set pin [get_pins -quiet $pin_name]
-        if {$pin eq ""} {
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-        }
-        if {$pin eq ""} {
-            puts stderr "eco: antenna report names pin $pin_name, which is not in the design"
+proc antenna_pins {report} {
+    set antenna_pins {}
+    dict for {net_name pins} [antenna_nets $report] {
+        set net [get_nets -quiet $net_name]
+        if {$net eq ""} {
+            puts stderr "eco: antenna report names net $net_name, which is not in the design"
             exit 1
         }
-        dict set antenna_pins [get_full_name $pin] 1
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        foreach pin_name $pins {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} {
+                set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+            }
+            if {$pin eq ""} {
+                puts stderr "eco: antenna report names pin $pin_name, which is not in the design"
+                exit 1
+            }
+            dict set antenna_pins [get_full_name $pin] $pin
+        }
+    }
+    return [dict values $antenna_pins]
+}
+set ::antenna_buffers 0
+proc insert_antenna_buffers {pins} {
+    foreach pin $pins {
+        insert_buffer -buffer_cell $::antenna_buffer -load_pins $pin -location [pin_location $pin] \
+            -buffer_name eco_antenna_buffer_$::antenna_buffers -net_name eco_antenna_net_$::antenna_buffers
+        incr ::antenna_buffers
     }
 }
-puts "eco: $antenna_before antenna violations at the start, [dict size $antenna_pins] pins on their nets to buffer"
+set antenna_before [check_antennas -report_file $build_dir/reports/${eco_out}_antenna_before.rpt]
+set antenna_start_pins [antenna_pins $build_dir/reports/${eco_out}_antenna_before.rpt]
+puts "eco: $antenna_before antenna violations at the start, [llength $antenna_start_pins] pins on their nets to buffer"
 
 # WHAT THE EXTRACTION SHOWS
 # Pins over the slew or capacitance limit: the cells that drive their
@@ -348,14 +360,8 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
     }
 
     # ANTENNA BUFFERS
-    set antenna_buffers 0
-    foreach name [dict keys $antenna_pins] {
-        set pin [get_pins $name]
-        insert_buffer -buffer_cell $antenna_buffer -load_pins $pin -location [pin_location $pin] \
-            -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
-        incr antenna_buffers
-    }
-    puts "eco: $antenna_buffers antenna buffers beside the pins left over the rules"
+    insert_antenna_buffers $antenna_start_pins
+    puts "eco: $::antenna_buffers antenna buffers beside the pins left over the rules"
 
     # PORT BUFFERS
     # Every input port drives a buffer alone. A scan input rewired to its
@@ -529,14 +535,56 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
     detailed_route \
         -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
 
-    # Rerouted long nets can break the antenna rules again. The count is
-    # taken after every route, so that the last one is known.
+    # Rerouted long nets can break the antenna rules again. Diodes and
+    # buffers beside the pins left take turns, the count is taken after
+    # every route, so that the last one is known. A diode round left one
+    # or two nets in each of three rounds of run clean-4 and its probe.
     set antenna_left [check_antennas -report_file $build_dir/reports/${eco_out}_antenna.rpt]
-    for {set round 1} {$round <= 3 && $antenna_left > 0} {incr round} {
-        repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+    for {set round 1} {$round <= 4 && $antenna_left > 0} {incr round} {
+        if {$round % 2} {
+            repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+        } else {
+            set pins [antenna_pins $build_dir/reports/${eco_out}_antenna.rpt]
+            set before {}
+            foreach inst [$block getInsts] {
+                dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+            }
+            global_route -start_incremental
+            insert_antenna_buffers $pins
+            set locked {}
+            foreach inst [$block getInsts] {
+                if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+            detailed_placement
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
+            set touched {}
+            foreach inst [$block getInsts] {
+                if {[dict exists $before [$inst getName]]
+                    && [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        dict set touched $net 1
+                    }
+                }
+            }
+            foreach net [dict keys $touched] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            global_route -end_incremental
+            puts "eco: antenna pass $round, [llength $pins] buffers beside the pins left, [dict size $touched] nets rerouted"
+        }
         detailed_route \
             -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
         set antenna_left [check_antennas -report_file $build_dir/reports/${eco_out}_antenna.rpt]
+        puts "eco: antenna pass $round, $antenna_left violations left"
     }
     puts "eco: $antenna_left antenna violations after the round's repairs"
     filler_placement $fill_cells
