@@ -6,11 +6,11 @@ group. Each copy is a hard block with its own clock trees, power grid and ten
 SRAM macros. Its ports and registers are described in the Jalap-FEC
 interface document, and its memories in the Jalap-FEC memory map.
 
-Every figure below comes from the final database of run clean-2 (commit
-2a93779, SIGNOFF PASS) and the parasitics of that run's sign-off extraction,
-unless another source is named. The figures will be replaced from the
-release run. ``make handoff`` writes the views, and the scripts named in each
-section give the figures again from any database.
+Every figure below comes from the final database of run clean-5 (commit
+2cbf419, SIGNOFF PASS, and SIGNOFF PASS in the release check at f955d82),
+the release run, and the parasitics of that run's sign-off extraction,
+unless another source is named. ``make handoff`` writes the views, and the
+scripts named in each section give the figures again from any database.
 
 Outline and pins
 ----------------
@@ -58,13 +58,13 @@ extended to the edge for this reason (run clean-2 had them end 10.12 um
 inside the edge, under the abstract's met5 obstruction).
 
 Static IR drop was signed off at 0.040% (0.723 mV) on VPWR and 0.027%
-(0.489 mV) on VGND, at 121.2 mW (tt, the testbench's workload activity, each
+(0.489 mV) on VGND, at 118.9 mW (tt, the testbench's workload activity, each
 macro at 5 mW). That figure holds every one of the 69 met5 pins of each net
 at an ideal supply along its whole length, so it covers the block's own grid
 below met5 only. Fed from its two ends, each strap adds its own drop. As an
-estimate, with the load spread evenly along the straps, 67 mA per rail gives
-0.98 mA a strap, and a 2,650 um strap of 1.6 um at 0.0285 ohm/sq has
-47.2 ohm, so the middle of a strap sits I R / 8 = 5.8 mV (0.32% of 1.8 V)
+estimate, with the load spread evenly along the straps, 66 mA per rail gives
+0.96 mA a strap, and a 2,650 um strap of 1.6 um at 0.0285 ohm/sq has
+47.2 ohm, so the middle of a strap sits I R / 8 = 5.6 mV (0.31% of 1.8 V)
 below its ends. Fed from one end only, the figure is four times larger
 (1.3%). Because the drops of the levels add, the parent must join every
 strap at both ends and keep its own drop to the block's edge within what is
@@ -92,28 +92,29 @@ Insertion delay
 The parent balances its own tree against the block's insertion delay from
 each clock pin to the block's registers and to the macros' clock pins
 (``clk0``, ``clk1``). Figures are in ns, from an ideal edge at the pin
-without the 5% derates, and include the pin's own wire to the first buffer
-(about 0.55 ns for clk at ss).
+without the 5% derates, and include the pin's own wire to its first
+buffers (for clk, three root buffers beside the pin, one for each branch).
 
 =====  ======  =========  ======  =====  =======
 Clock  Corner  Sinks      Least   Mean   Largest
 =====  ======  =========  ======  =====  =======
-clk    ss      registers  4.377   5.175  5.801
-clk    ss      macros     4.995   5.317  5.630
-clk    tt      registers  2.432   2.872  3.217
-clk    tt      macros     2.786   2.972  3.156
-clk    ff      registers  1.609   1.902  2.131
-clk    ff      macros     1.849   1.970  2.089
-pclk   ss      registers  1.531   1.569  1.644
-pclk   tt      registers  0.863   0.887  0.941
-pclk   ff      registers  0.569   0.587  0.622
+clk    ss      registers  3.224   3.659  4.161
+clk    ss      macros     3.544   3.866  4.183
+clk    tt      registers  1.799   2.038  2.308
+clk    tt      macros     2.002   2.186  2.368
+clk    ff      registers  1.193   1.351  1.517
+clk    ff      macros     1.334   1.453  1.570
+pclk   ss      registers  1.358   1.401  1.473
+pclk   tt      registers  0.776   0.803  0.854
+pclk   ff      registers  0.525   0.544  0.577
 =====  ======  =========  ======  =====  =======
 
 There are 9,494 clk registers, 20 macro clock pins and 182 pclk registers.
-The least and largest register figures equal the ``min_clock_tree_path``
-and ``max_clock_tree_path`` values of the clock pins in each Liberty view.
-The clock pins load the parent's driver with 179 fF (clk) and 128 fF (pclk)
-at ss. The figures come from ``scripts/clock_insertion.tcl``, one session
+In each Liberty view, the ``min_clock_tree_path`` value of a clock pin
+equals the least register figure, and its ``max_clock_tree_path`` value the
+largest over registers and macro clock pins (for clk, a macro's at every
+corner). The views give the clock pins a capacitance of 33.5 fF (clk) and
+9.2 fF (pclk) at ss. The figures come from ``scripts/clock_insertion.tcl``, one session
 for each corner, on the database named by FINAL_ODB with the hand-off SPEF::
 
     CORNER=slow FINAL_ODB=build/flow/6_final.odb openroad -no_init -exit scripts/clock_insertion.tcl
@@ -124,25 +125,26 @@ Port timing
 Every output comes straight from a register, and no input reaches an output
 without one. The Liberty views give each port's timing against its clock pin
 with the tree included: clock-to-output arcs start at the clock pin, and
-setup and hold arcs are measured there. We checked this at ss with the
-derates off: the setup and hold arcs of ``dec_ready`` and ``apb_psel`` equal
-the block's flat timing to 0.1 ps, and a parent timer reading the view puts
-``dec_valid`` 7.57 ns after the clk pin, of which 5.18 ns is the tree. The
-table gives the range over each group's pins in ns, for outputs at the
-10 fF load used in sign-off.
+setup and hold arcs are measured there. A probe on the views of run clean-2
+(the earlier tree) at ss with the derates off found the setup and hold arcs
+of ``dec_ready`` and ``apb_psel`` equal to the block's flat timing to
+0.1 ps, and a parent timer reading the view put ``dec_valid`` 7.57 ns after
+the clk pin, of which 5.18 ns was the tree; that probe was not repeated on
+the release views. The table gives the range over each group's pins in ns,
+for outputs at the 10 fF load used in sign-off.
 
 =================  =====  ======  ================  ================  ================
 Ports              Clock  Arc     ss                tt                ff
 =================  =====  ======  ================  ================  ================
-``sym_*`` inputs   clk    setup   -3.091 to -0.201  -1.833 to -0.352  -1.226 to -0.323
-``sym_*`` inputs   clk    hold    2.570 to 3.749    1.578 to 2.152    1.077 to 1.439
-``sym_ready``      clk    output  6.671 to 6.719    3.642 to 3.695    2.402 to 2.434
-``dec_ready``      clk    setup   -0.476 to -0.445  -0.478 to -0.424  -0.413 to -0.408
-``dec_ready``      clk    hold    2.998 to 3.434    1.793 to 1.977    1.238 to 1.335
-``dec_*`` outputs  clk    output  6.736 to 7.498    3.641 to 4.106    2.391 to 2.686
-``apb_*`` inputs   pclk   setup   -0.593 to 2.495   -0.402 to 1.213   -0.290 to 0.716
-``apb_*`` inputs   pclk   hold    -0.685 to 0.732   -0.276 to 0.470   -0.151 to 0.325
-``apb_*`` outputs  pclk   output  2.715 to 2.964    1.483 to 1.608    0.976 to 1.054
+``sym_*`` inputs   clk    setup   -2.514 to 1.278   -1.463 to 0.450   -1.014 to 0.206
+``sym_*`` inputs   clk    hold    1.381 to 2.624    0.945 to 1.523    0.652 to 1.039
+``sym_ready``      clk    output  5.188 to 5.237    2.841 to 2.895    1.874 to 1.908
+``dec_ready``      clk    setup   0.932 to 1.035    0.264 to 0.387    0.084 to 0.116
+``dec_ready``      clk    hold    1.552 to 2.002    1.008 to 1.209    0.718 to 0.828
+``dec_*`` outputs  clk    output  5.289 to 6.010    2.856 to 3.297    1.873 to 2.154
+``apb_*`` inputs   pclk   setup   -0.431 to 2.654   -0.322 to 1.299   -0.249 to 0.760
+``apb_*`` inputs   pclk   hold    -0.849 to 0.569   -0.358 to 0.389   -0.193 to 0.284
+``apb_*`` outputs  pclk   output  2.546 to 2.801    1.400 to 1.525    0.934 to 1.013
 =================  =====  ======  ================  ================  ================
 
 ``scripts/port_timing.tcl`` lists these groups, the scan and reset pins and
@@ -153,12 +155,13 @@ Note these points on the views:
 
 - The arcs carry no on-chip variation derate. The parent applies its own,
   which then acts on the block's tree as it does on its own cells.
-- A parent timer adds each output pin's capacitance (0.115 pF on
-  ``dec_valid`` and 0.131 pF on ``dec_last``, the block's own wire to the
-  pin) to the load that it looks up in the arc. In a probe at ss with
-  10 fF this read ``dec_valid`` 53 ps and ``apb_pready`` 107 ps later than
-  the block's flat timing, which is pessimistic for setup and optimistic for
-  hold by that much.
+- A parent timer adds each output pin's capacitance (the block's own wire
+  to the pin) to the load that it looks up in the arc. In a probe on the
+  views of clean-2 at ss with 10 fF (0.115 pF on ``dec_valid`` and
+  0.131 pF on ``dec_last`` there) this read ``dec_valid`` 53 ps and
+  ``apb_pready`` 107 ps later than the block's flat timing, which is
+  pessimistic for setup and optimistic for hold by that much. The probe was
+  not repeated on the release views.
 - The views are written in func mode. Shift is timed with the hand-off SDC
   on the netlist and SPEF.
 
@@ -171,27 +174,27 @@ command's installation, which a parent does not have. The hand-off SDC of
 each mode (``jalap_fec.func.sdc``, ``jalap_fec.shift.sdc``) is therefore
 written by ``flow/handoff_sdc.tcl`` on the final database at ss with the
 sign-off SPEF, and each delay counting from a register's clock pin is moved
-onto the clock port. At ss the reference register of clk arrives 5.433 ns after the pin
-late and 4.916 ns early, 1.05 and 0.95 times the mean register arrival of
-5.175 ns, and that of pclk at 1.647 and 1.490 ns. So the numbers are the
-specification's budgets shifted by those arrivals:
+onto the clock port. At ss the reference register of clk arrives 3.842 ns
+after the pin late and 3.477 ns early, 1.05 and 0.95 times the mean register
+arrival of 3.659 ns, and that of pclk at 1.471 and 1.331 ns. So the numbers
+are the specification's budgets shifted by those arrivals:
 
 =================  ======  ============  ==========  ==========
 Ports              Clock   Budget        -max        -min
 =================  ======  ============  ==========  ==========
-``sym_*`` inputs   clk     5.6           11.0332     4.9158
-``sym_ready``      clk     5.6           0.1668      -4.9158
-``dec_ready``      clk     5.0           10.4332     4.9158
-``dec_*`` outputs  clk     5.0           -0.4332     -4.9158
-``apb_*`` inputs   pclk    12.5          14.1469     1.4901
-``apb_*`` outputs  pclk    12.5          10.8531     -1.4901
+``sym_*`` inputs   clk     5.6           9.4424      3.4765
+``sym_ready``      clk     5.6           1.7576      -3.4765
+``dec_ready``      clk     5.0           8.8424      3.4765
+``dec_*`` outputs  clk     5.0           1.1576      -3.4765
+``apb_*`` inputs   pclk    12.5          13.9706     1.3305
+``apb_*`` outputs  pclk    12.5          11.0294     -1.3305
 =================  ======  ============  ==========  ==========
 
 An input delay is the budget plus the arrival, and an output delay the budget
 less it. The scan ports get their chain's clock in the same way, with 5.0 ns
 in func and 16.0 ns in shift, and in shift the reset pins get 16.0 ns. The
-numbers hold at ss only. At tt and ff the mean arrival is 2.872 and
-1.902 ns, so a parent that times the block's ports at those corners uses the
+numbers hold at ss only. At tt and ff the mean arrival is 2.038 and
+1.351 ns, so a parent that times the block's ports at those corners uses the
 views, or shifts the budgets by those figures.
 
 ``make handoff`` reads each written SDC back in a session that has only the
@@ -199,10 +202,11 @@ netlist, the kit's Liberty, the SRAM view, the slow SPEF and that file. The
 file must not mention the sign-off installation or any inner pin, read_sdc
 must give no warning, and the arrival at every input and the required time
 at every output must equal those of the session with the project's
-constraints to 0.1 ps (224 port delays in func, 226 in shift on clean-2; the
+constraints to 0.1 ps (224 port delays in func, 226 in shift; the
 unread inputs and the constant outputs have no path and are not compared).
 The same read of the project's own func.sdc must fail, and does. An SDC with
-one input delay moved by 10 ps also failed.
+one input delay moved by 10 ps also failed (a probe when the check was
+written, not repeated on the release database).
 
 Resets
 ------

@@ -35,6 +35,7 @@ tree-8      863d03c+  global route, no lane copies        -0.83     -9.8  +0.05 
 tree-10     fd845ed+  global route, adopted tree          +0.61     0.00  0.00      0         n/a    2,505,725 (51%)
 clean-3     fd845ed   make signoff, stopped in routing    +0.19     0.00  -0.12     0         n/a    2,514,169 (51%)
 clean-4     936b9bc   make signoff, SIGNOFF FAIL          +1.01     0.00  +0.02     0         0      2,509,346 (51%)
+clean-5     2cbf419   make signoff, SIGNOFF PASS          +1.02     0.00  +0.04     0         0      2,511,934 (51%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -57,3 +58,4 @@ the same flow with antenna repair allowed the global route's overflow.
 * signoff_second.rst: make signoff from a clean clone, and the two-round ECO from the kit's per-corner extraction (runs clean-1, route-7, signoff-2, clean-2, signoff-3)
 * signoff_third.rst: make signoff from an empty build with the new tree, and the earlier tree beside it (runs clean-3, clean-4), with the final tree and the worst slack by path class
 * cts_trunk.rst: the clock tree read by branch and level, and ten attempts at its insertion delay (runs tree-1 to tree-10; tree-10 adopted)
+* signoff_fourth.rst: the two misses of clean-4 read again, the ECO changed and probed, make signoff from an empty build (run clean-5, SIGNOFF PASS) and the release check on its databases

@@ -166,7 +166,10 @@ What failed and what was not run
   ``hold6577``, ``hold6586``, ``hold6593``, ``hold6662``); the flow's
   extraction read the pin at 1.42 ns. The buffer that the ECO puts at the
   centre of the loads does not help a weak driver far from them; a buffer
-  beside the driver is the fix to try.
+  beside the driver is the fix to try. (Corrected in the record of run
+  clean-5, signoff_fourth.rst: the pin's driver is ``chn_g0/place4726``, a
+  ``buf_4``, and the net carries 50 antenna diodes; the hold delay cells
+  drive other nets.)
 - The release check (``--release``) did not run: it refused ``--record`` in
   the same run, and a run of its own after the recorded one did not fit in
   the session. ``make handoff`` was not run on clean-4's database.

@@ -8,59 +8,58 @@ a byte at a time. The block is built for sky130hd at 80 MHz, with ten
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the five withdrawn
 512x32 macros of the earlier plan.
 
-![Routed layout, run clean-4: cells in blue, macros in grey](runs/layout.png)
+![Routed layout, run clean-5: cells in blue, macros in grey](runs/layout.png)
 
-`make signoff` from an empty build, in a fresh clone of commit 936b9bc
-beside the project's own checkout (run clean-4), rebuilt the level from the
-RTL to GDS in 161 minutes. Its sign-off step refused `--record` together
-with `--release`, so `make flow-signoff` with `--record` was run again in
-the same build, which rebuilt nothing. That sign-off run ended **SIGNOFF
-FAIL** on two physical misses: one net over an antenna rule
-(`edg0_macro_read_data_1[23]`) and one macro input 14 ps over the slew limit
-at ss (`chn_g0/sram/din0[17]`, 1.514 ns against 1.5). Every other check
-passed, with lock applied, in both modes at every corner, and the project's
-scripts passed: the scan shift simulation on the final netlist and its
-failure on a cut chain, four-state, memory latency, the macro count (10,
-none of 512x32) and the floorplan check.
-The whole reset sweep, the last part of `make signoff`, passed in the same
-clone at the same commit. The earlier tree's databases signed off (run
-clean-2 at 2a93779, judged again as signoff-3: SIGNOFF PASS). The record is
-`runs/signoff_third.rst`.
+`make -j 2 signoff SIGNOFF_FLAGS="-j 8 --record"`, one command from an empty
+build in a fresh clone of commit 2cbf419 beside the project's own checkout
+(run clean-5), rebuilt the level from the RTL to GDS, judged it and ran the
+project's scripts and the whole reset sweep, in 168 minutes. Its sign-off
+run ended **SIGNOFF PASS**, with lock applied, in both modes at every
+corner, and the project's scripts passed: the scan shift simulation on the
+final netlist and its failure on a cut chain, four-state, memory latency,
+the macro count (10, none of 512x32) and the floorplan check. The record is
+`runs/signoff_fourth.rst`; `runs/signoff.csv` is that run's.
+
+The release check, `signoff run --release` on the same databases at commit
+f955d82 (the commit that adds this run's `runs/signoff.csv`), ended
+**SIGNOFF PASS**. `make handoff` wrote every view from the same database and
+that sign-off run's extraction, and read each mode's SDC back in a plain
+session. The integration notes give the release run's figures.
 
 The pending list is empty: the locked `cells = 74000` is a ceiling at twice
 the first estimate, from which the size check takes its bar, and the plan
 corrects the planned size to about 52,000 cells (Size and timing). The
 locked limits also hold the outline as a goal (die area at most 5,040,000
-um2). Figures in the table come from run clean-4 unless another source is
-named.
+um2). Figures in the table come from run clean-5 at commit 2cbf419 unless
+another source is named.
 
 ## Targets and results
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| clk 12.5 ns, setup at ss with 5% OCV, func | +1.008 ns worst slack | clean-4, slack |
-| Hold at ss, tt and ff, func | +0.066 ns worst slack (ff) | clean-4, slack |
-| Shift at 40 ns, setup, hold and removal | setup +10.30 ns, hold +0.066 ns (ff), removal +0.016 ns (ss, `rst_n` to `demap.chn_write_address[2]`) | clean-4, slack |
-| pclk 25 ns, asynchronous to clk | 78 crossings, each with its listed scheme | clean-4, crossings |
-| Slew, capacitance, fanout | 1 pin over at ss in both modes (chn_g0/sram/din0[17] 1.514 ns against 1.5); none at tt and ff, no capacitance or fanout miss | clean-4, electrical |
-| Clock tree | port skew 0.280 ns against 0.5 (ss); clock slew 145.3 ps against 150 (tt); mean clk insertion delay 3.66 ns at ss, 2.04 at tt, 1.35 at ff, pclk 1.40 ns at ss | clean-4, clocks and timing |
-| Signals on met1 to met4, grid on met4 and met5 | 0 router violations, 2,763,846 um of signal wire, none on met5 | clean-4, routing |
-| DRC and LVS | 0 markers from the kit's deck (236 rules); LVS clean over 426,235 instances, SRAMs as black boxes | clean-4, drc and lvs |
-| Antenna rules | 1 net over: `edg0_macro_read_data_1[23]` on met1 at `_2635_/A1` (side-area ratio 1,887 against 400) | clean-4, antenna |
-| Static IR drop at most 3% per rail | 0.04% (0.72 mV) at 118.8 mW, grid fed over its met5 pins, macros at 5 mW each | clean-4, power and ir |
-| Burst cycle count at most 7,800 | 6,886 | clean-4, bench and goals |
-| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, clean-4 |
-| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, clean-4 |
-| Outline 1.4:1 at 48% starting utilization; die at most 5,040,000 um2 | 2,630.28 x 1,879.52 um core (1.399:1), 5,039,381 um2 die, 50.8% routed | floorplan check, clean-4; clean-4, placement and goals |
-| Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check, clean-4 |
-| Planned size about 52,000 cells (the plan's correction of the first estimate of 37,000; the locked ceiling is 74,000) | 51,954 cells at synthesis, 62,397 placed with scan, tree, repair and diodes | clean-4, size and placement; the plan gives the reason |
-| Eight scan chains, clk and pclk apart | shift simulation passes on the final netlist, and fails with a chain cut | scan shift script, clean-4 |
-| Four-state reset simulation | no control output unknown after reset | four-state script, clean-4 |
-| Resets at every clk and pclk cycle of a transfer | 333 of 333 points pass; a register block that asks for no reload after a clk reset fails | reset sweep, clean-4 |
-| Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | clean-4, bench and gatesim |
-| Coverage at least 90% of lines and branches | 100% lines, 99.4% branches | clean-4, coverage |
-| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | clean-4, mutants |
-| Equivalence of the final netlist | with the synthesised netlist proved (9,676 registers); with the RTL proved but for 48 of 9,799 registers' next states, which rest on 64 random runs of 20,000 cycles | clean-4, equiv and rtl |
+| clk 12.5 ns, setup at ss with 5% OCV, func | +1.016 ns worst slack | clean-5, slack |
+| Hold at ss, tt and ff, func | +0.064 ns worst slack (ff) | clean-5, slack |
+| Shift at 40 ns, setup, hold and removal | setup +10.30 ns, hold +0.064 ns, removal +0.036 ns (ss, `rst_n` to `demap.chn_write_address[2]`) | clean-5, slack |
+| pclk 25 ns, asynchronous to clk | 78 crossings, each with its listed scheme | clean-5, crossings |
+| Slew, capacitance, fanout | 0 misses in both modes at every corner | clean-5, electrical |
+| Clock tree | port skew 0.287 ns against 0.5 (ss); clock slew 144.4 ps against 150 (tt); mean clk insertion delay 3.66 ns at ss, 2.04 at tt, 1.35 at ff, pclk 1.40 ns at ss | clean-5, clocks and timing |
+| Signals on met1 to met4, grid on met4 and met5 | 0 router violations, 2,759,018 um of signal wire, none on met5 | clean-5, routing |
+| DRC and LVS | 0 markers from the kit's deck (236 rules); LVS clean over 425,955 instances, SRAMs as black boxes | clean-5, drc and lvs |
+| Antenna rules | no violation | clean-5, antenna |
+| Static IR drop at most 3% per rail | 0.04% (0.72 mV) at 118.9 mW, grid fed over its met5 pins, macros at 5 mW each | clean-5, power and ir |
+| Burst cycle count at most 7,800 | 6,886 | clean-5, bench and goals |
+| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, clean-5 |
+| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, clean-5 |
+| Outline 1.4:1 at 48% starting utilization; die at most 5,040,000 um2 | 2,630.28 x 1,879.52 um core (1.399:1), 5,039,381 um2 die, 50.8% routed | floorplan check, clean-5; clean-5, placement and goals |
+| Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check, clean-5 |
+| Planned size about 52,000 cells (the plan's correction of the first estimate of 37,000; the locked ceiling is 74,000) | 51,954 cells at synthesis, 62,315 placed with scan, tree, repair and diodes | clean-5, size and placement; the plan gives the reason |
+| Eight scan chains, clk and pclk apart | shift simulation passes on the final netlist, and fails with a chain cut | scan shift script, clean-5 |
+| Four-state reset simulation | no control output unknown after reset | four-state script, clean-5 |
+| Resets at every clk and pclk cycle of a transfer | 333 of 333 points pass; a register block that asks for no reload after a clk reset fails | reset sweep, clean-5 |
+| Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | clean-5, bench and gatesim |
+| Coverage at least 90% of lines and branches | 100% lines, 99.4% branches | clean-5, coverage |
+| Mutants: 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | clean-5, mutants |
+| Equivalence of the final netlist | with the synthesised netlist proved (9,676 registers); with the RTL proved but for 48 of 9,799 registers' next states, which rest on 64 random runs of 20,000 cycles | clean-5, equiv and rtl |
 
 Macro timing rests on the macro's typical view with a 10% derate, and its
 power on the 5 mW per macro of the specification, so every figure through a
@@ -104,8 +103,8 @@ The test command, which CI runs, is
 
     make ci
 
-It took 20 minutes from a clean clone with an empty HOME on commit 936b9bc,
-while two flow runs held the machine's cores, with its five targets side by
+It took 23 minutes from a clean clone with an empty HOME on commit 2cbf419,
+while a flow run held eight of the machine's cores, with its five targets side by
 side (`make -j 5` inside `make ci`). It runs the model's own tests, the
 testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
@@ -122,48 +121,51 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
 | `make latency`, `make four-state` | the memory and reset checks |
 | `make reset-sweep` | all 333 points of the reset sweep, and a broken register block, which must fail |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
-| `make flow-gds` | scan, clock trees, global and detailed routing, extraction, two ECO rounds and GDS |
+| `make flow-gds` | scan, clock trees, global and detailed routing, extraction, three ECO rounds and GDS |
 | `make signoff` | everything above from a clean build, then `signoff run` in both modes at every corner, the tree and path-class reports, the scan shift simulation (and a cut chain, which must fail), the four-state and memory checks, the macro count, the floorplan check on the final database and the whole reset sweep |
 | `make handoff` | GDS, LEF abstract, Liberty views for ss, tt and ff (one session each), netlist, SPEF of each corner from the sign-off run, and a stand-alone SDC of each mode read back in a plain session, in `build/handoff/` |
 
 ## Closed
 
+- Closure from an empty build: one `make signoff` at one commit (2cbf419,
+  run clean-5) from an empty build in a fresh clone, SIGNOFF PASS with the
+  locked outline goal, the project's scripts and the whole reset sweep
+  passing. The two misses of clean-4 were fixed at their cause in the ECO
+  stage: a third round sees the second round's extraction, a `buf_16`
+  beside each pin left over an antenna rule takes its long wire, diodes and
+  such buffers take turns after each route, and the last round stops on a
+  violation left (`runs/signoff_fourth.rst`).
 - The clock tree: the clk pin drives three branches balanced at the pin,
   the demapper's clock gate is split in four and each lane's gate stands at
   its registers. The mean clk insertion delay at ss fell from 5.17 ns
-  (signoff-3) to 3.66 ns (clean-4), and the clock checks pass; the
+  (signoff-3) to 3.66 ns (clean-5), and the clock checks pass; the
   attempts are in `runs/cts_trunk.rst`.
 - Tests that the specification asks for: resets at every cycle of both
   transfers between the clocks, and ITERATIONS 1 to 5 with short bursts and
   output stalls. The mutant draw was repeated with them (design review,
   Testbench gaps).
 - The locked outline goal, and an empty pending list.
-- Hand-off: a stand-alone SDC for each mode, the Liberty views with the
-  tree's insertion delay, and supply straps that reach the block's edge.
+- Hand-off from the release database: GDS, LEF abstract, Liberty for ss, tt
+  and ff (one session each, with the tree's insertion delay), the final
+  netlist, the SPEF of each corner and a stand-alone SDC for each mode, read
+  back in a plain session; supply straps that reach the block's edge; the
+  integration notes, memory map and interface outcomes at the release run's
+  figures.
 
 ## Open items
 
-- Closure from an empty build is not signed off at 936b9bc. The two misses
-  of clean-4 are for an ECO round on its routed database: a diode (or a
-  buffer at the mux) on `edg0_macro_read_data_1[23]`, whose met1 side area
-  reaches a ratio of 1,887 against 400 at `_2635_/A1` (the second ECO
-  round's repair left it, and its own report lists it), and a stronger driver for `chn_g0/sram/din0[17]`,
-  one of five hold delay cells at `chn_g0` (`hold6521`, `hold6577`,
-  `hold6586`, `hold6593`, `hold6662`) that the ECO left over its 10% margin,
-  since a buffer at the centre of the loads does not help a weak driver far
-  from them. The flow's extraction read that pin at 1.42 ns, sign-off at
-  1.514. A buffer beside such a driver, not at the loads, is the fix to try.
-- `make signoff` at 936b9bc ran in three invocations on one build from
-  empty (the flow and the refused sign-off step, the sign-off run with
-  `--record`, and the reset sweep), not in one command.
-- Release 1.0 is not declared. `signoff run --release` compares its
-  figures with `runs/signoff.csv` and refuses `--record` in the same run,
-  so the release check needs a run of its own after a recorded one. The
-  hand-off views have not been written from a database of the new tree, and
-  the integration notes still give the figures of clean-2, whose tree had
-  about 1.5 ns more insertion delay.
-- Margins at sign-off: clock slew 145.3 ps against 150 at tt
-  (`apr_pair.one_bank.selected_bank$_DFFE_PP_`), hold +0.066 ns in func at ff, and removal +0.016 ns in shift at ss.
+- The ECO's antenna buffers go beside every pin that `check_antennas`
+  lists under a violating net, and its report lists each gate pin of such a
+  net, violating or not: in clean-5 the first round buffered 102 pins where
+  14 violated. No rule breaks, but the extra buffers cost area and a buffer
+  delay on those paths. Taking only the pins marked VIOLATED is the
+  correction for a later change.
+- No extraction of the flow follows the last ECO round; its sizing (3
+  drivers in clean-5) is judged by the sign-off run alone.
+- Margins at sign-off: shift removal +0.036 ns at ss (`rst_n` to
+  `demap.chn_write_address[2]`), hold +0.064 ns in func at ff (write data
+  into `chn_g0`), clock slew 144.4 ps against 150 at tt
+  (`edg1_pair.read_data_0[24]`).
 - Four mutants of the draw over all modules and two in control logic
   survive, each argued in the design review (Testbench gaps) as showing
   nothing at the ports; the arguments rest on reading the RTL, not on proofs.
@@ -174,11 +176,29 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
   starts, while HOLD is set, could go unseen.
 - IR drop is judged with the grid fed over all its met5 pins at an ideal
   supply. Fed from the strap ends, as the parent must, an estimate adds
-  about 0.32% (integration notes).
+  about 0.31% (integration notes).
+- Two probes in the integration notes (view arcs against flat timing, and
+  the output pin load) were made on the views of clean-2 and not repeated on
+  the release views.
+- Every figure through a macro rests on its typical view with a 10% derate
+  and its power on 5 mW per macro.
+- The sign-off DRC notes that it did not check density, and LVS and DRC
+  take the SRAM macros as black boxes.
 
 ## Release 1.0
 
-Release 1.0 is not declared (see Open items). It needs a signed-off run of
-the new tree from an empty build, `signoff run signoff/jalap_fec.toml
---release` passing on that run's databases after a recorded run, and the
-hand-off views and integration figures from them.
+Release 1.0 of Jalap-FEC rests on run clean-5: `make signoff` from an empty
+build at commit 2cbf419 (SIGNOFF PASS), whose `runs/signoff.csv` was
+committed as f955d82, and
+
+    signoff run signoff/jalap_fec.toml --release --out build/signoff/release -j 12
+
+on that run's databases in the same clone at f955d82, which ended
+**SIGNOFF PASS**: nothing open, the pending list without a row, and
+every goal met (die area 5,039,381 um2 against 5,040,000; burst cycles
+6,886 against 7,800), with every figure of the record within its 2%. The
+views of `make handoff` come from the same databases. Commits after f955d82
+change only documents and records, and the git tag `release-1.0` marks the
+commit that declares the release. From a clean checkout of that commit,
+`make signoff` and then `make handoff` rebuild it, as they did from an
+empty build at 2cbf419 in run clean-5.
