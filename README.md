@@ -103,9 +103,9 @@ The test command, which CI runs, is
 
     make ci
 
-It took 23 minutes from a clean clone with an empty HOME on commit 2cbf419,
-while a flow run held eight of the machine's cores, with its five targets side by
-side (`make -j 5` inside `make ci`). It runs the model's own tests, the
+It took 18 minutes from a clean clone with an empty HOME on commit 5e75fcb
+(the release commit), on an otherwise idle machine, with its five targets
+side by side (`make -j 5` inside `make ci`). It runs the model's own tests, the
 testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
 read-latency bench (and its broken copy, which must fail), the four-state
