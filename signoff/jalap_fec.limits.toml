@@ -56,3 +56,8 @@ max = 7800
 [[goal]]
 figure = "die_area_um2"
 max = 5040000
+
+# Release 1.1: power at the typical corner on the workload, ten macros included
+[[goal]]
+figure = "power_mw"
+max = 100
