@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/jalap_fec.toml
 
-.PHONY: all cases model-test ber bench mutants latency four-state reset-sweep ci signoff handoff clean
+.PHONY: all cases model-test ber bench mutants latency macro-gate four-state reset-sweep ci signoff handoff clean
 
 all: ci
 
@@ -31,6 +31,15 @@ latency:
 	grep -qx 'BENCH FAIL' build/control/latency_bad.log
 	grep -q ': 2 to 2 edges' build/control/latency_bad.log
 
+# The wrapper without its port clock gates must run and show macro clock
+# edges in idle cycles
+macro-gate:
+	scripts/macro_clock_gate.sh
+	mkdir -p build/control
+	scripts/macro_clock_gate.sh --bad > build/control/macro_clock_gate_bad.log 2>&1 || true
+	grep -qx 'BENCH FAIL' build/control/macro_clock_gate_bad.log
+	grep -q 'clk0 rose 1 times, request 0, test_mode 0' build/control/macro_clock_gate_bad.log
+
 # The copy with an unreset valid bit must leave dec_valid unknown
 four-state:
 	scripts/four_state.sh
@@ -55,7 +64,7 @@ include flow/flow.mk
 # The benches and the flow share no build folder, so they run side by side,
 # each target's output kept together
 ci:
-	$(MAKE) -j 5 --output-sync=target model-test mutants latency four-state flow-ci
+	$(MAKE) -j 5 --output-sync=target model-test mutants latency macro-gate four-state flow-ci
 
 # Rebuilds every stage that changed, to GDS, then the whole sign-off run and
 # the project's own checks

@@ -187,3 +187,133 @@ The surviving mutants and why no run can catch them:
 - ``edg1_lo`` selected for reading in every cycle changes only its read data
   between reads, and every user takes the data in the cycle after its own
   read. In shift it reads the array too, which no scan chain sees.
+
+Port clock gates
+----------------
+
+Each macro port now takes its clock from a clock gate of its own in the
+SRAM wrapper, enabled by the request that drives its chip select, with
+``test_mode`` on the gate's test enable (plan, Memories, Port clock gates).
+We worked the cases below through the change cycle by cycle, against the
+plan's clock, mode and power plans, and ran the memory latency bench,
+the four-state simulation and the testbench's twelve runs on the changed
+RTL. All of them pass, and the burst figure stays at 6,886 cycles. The
+clock-tree stage was read but not run, so the layout figures below come
+from the release tree's log and an STA probe with the kit's Liberty views,
+and are estimates until the next routed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - 23
+     - The clock-tree stage stands each gate beside the ungated flop nearest its macro pin, so the gate's own output drives the wire to the pin. In the release tree 13 of the 20 pins were 82 to 521 um from that flop (apr_g0 clk0 521 um, edg0_hi clk1 499 um, sym_b1 clk0 415 um). With 0.215 fF/um of met3 and the 6.9 fF pin, a sdlclkp_2 gives a slew at the pin of 0.19 ns at 89 um and 0.80 ns at 521 um at tt, against the 150 ps limit at register clock pins (the macro counts as a register in STA). Its delay at ss is 0.42 to 0.94 ns at those lengths, where the plan counts 0.2 to 0.4 ns.
+     - serious
+     - Fixed in the tree stage, which now stands each gate 4 um from its macro pin, so that the leaf net takes the long wire as it did before the change (that tree met 150 ps). At 30 um the gate gives 0.11 ns of slew at tt and 0.35 ns of delay at ss. The plan gives the delay that follows.
+     - Sign-off clocks check (clock-pin slew at tt) and slack on the next routed run; the tree stage's log line for each gate
+   * - 24
+     - The plan says that the request has the same setup at the gate as at csb. At ss the gate's latch needs 0.25 ns before the gate's clock, which arrives 0.32 to 0.94 ns before the macro's, while csb needs 0.11 ns before the macro's clock. A request with 0.3 ns of slack at csb misses the gate by 0.16 to 0.78 ns, and the port then gets no edge in a selected cycle, which loses a write or leaves the previous word on dout1.
+     - minor
+     - The plan now states the gating check on its own. With the gate 4 um from the macro pin, the request must reach the gate about 0.5 ns earlier at ss than it must reach csb.
+     - Sign-off slack check, gating item at ss
+   * - 25
+     - The plan says that timing in shift is unchanged. In shift the clock passes the gate through its test enable, so every macro input's hold check loses the same gate delay as in func, 0.11 to 0.40 ns at ff. The release's worst hold slack in both modes was +0.064 ns at ff.
+     - minor
+     - The plan now states that shift timing sees the gate's delay as func does. Hold repair after the tree runs with test_mode free, so it sees both modes.
+     - Sign-off hold in shift at ff
+
+Cases that showed no fault:
+
+- Idle and selected cycles of each port, back-to-back writes and reads, and
+  a read or write after 200 idle cycles. The gate's latch takes the request
+  in the low phase, so the pin rises in exactly the selected cycles. The
+  address is registered at the gated edge and the data follows the falling
+  edge, so the read latency stays one cycle.
+- dout1 on idle cycles. It holds the last word read, where the macro model
+  made it unknown before the change. The capture register still loads in every cycle, but
+  every user takes its data only in the cycle after its own read, as noted
+  for the ``edg1_lo`` mutant above.
+- Glitches. The request and test_mode change after the rising edge, while
+  the latch is closed, and the output is the clock ANDed with the latch, so
+  no runt pulse reaches the macro.
+- A clk reset in mid-burst. An asynchronous reset of the request in the
+  high phase leaves the pulse already started whole, and csb was registered
+  at the edge. In the low phase it closes the gate and raises csb together.
+  A reset that falls on the rising edge can shorten the pulse, as it could
+  break the csb setup before the change. The memories need no contents
+  across a clk reset.
+- Power-up. The latch is unknown until the first low phase of clk, and
+  then follows the request. The requests are held low by reset, so no edge
+  follows. In silicon a latch that powers up at 1 with the clock high gives
+  one falling edge, which writes nothing without a selected rising edge.
+- Shift (scan_en and test_mode at 1). Both chip selects are high, both
+  gates pass every edge, and no write reaches the array. At the func and
+  shift boundary test_mode changes with the latch closed or the clock low,
+  so it cannot make a pulse, and a request dropped by test_mode is dropped
+  at the gate and csb alike.
+- The half-cycle read path. By the STA probe the falling edge reaches the
+  macro 0.32 to 0.68 ns after the gate's clock at ss. The plan's Read path
+  budget leaves about 2.8 ns of the 4.8 ns after the pin buffer, the mux
+  and the wire, so the path keeps its margin even with the gates of row 23.
+- Hold at the macro inputs. The gate delays the macro's clock by 0.11 to
+  0.40 ns at ff, so the release's worst func hold (+0.064 ns, write data
+  into chn_g0) would be about -0.1 ns before repair. Hold repair after the
+  tree is expected to cover it, at the cost of delay cells on the macro
+  inputs, which the next routed run must show.
+- The memory latency bench now builds with Icarus. Built with Verilator,
+  the locked bench fails on the gated wrapper (edg0 and edg1 measure one
+  read of eight, at seven edges), because its stimulus comes from an
+  initial block. The
+  testbench's own runs, which sign-off builds with Verilator, drive the
+  macros only through the design's registers and pass.
+
+We recomputed the power figures from the macro's 9.589466 pJ on every edge
+of clk0 and clk1. A free-running port takes 1.534 mW at 80 MHz and the
+twenty ports 30.69 mW. The duties on the workload run from 2.9% (sym_b1
+port 0) to 45.0% (edg0_lo and edg1_lo port 1), 25.7% on average. These
+match the plan. The plan gives no gated total, which is 7.88 mW, a saving
+of 22.8 mW. The twenty gates' own clock pins add about 0.05 mW at tt. In
+shift at 25 MHz every port is clocked, 9.59 mW for the twenty.
+
+=================  ============  ============  ====================
+Macro              Port 0 duty   Port 1 duty   Gated power (mW)
+=================  ============  ============  ====================
+apr_g0, apr_g1     22.1%         18.4%         0.621 each
+chn_g0, chn_g1     22.1%         34.9%         0.875 each
+edg0_hi, edg1_hi   22.1%         22.1%         0.678 each
+edg0_lo, edg1_lo   44.4%         45.0%         1.372 each
+sym_b0             4.4%          26.5%         0.474
+sym_b1             2.9%          17.6%         0.315
+Total                                          7.880
+=================  ============  ============  ====================
+
+``make macro-gate`` runs a bench of its own on one wrapper, driven from
+registers on clk, and counts edges at the macro's clock pins. It passes on
+the gated wrapper, and fails on a copy with both ports on the free-running
+clock, which shows an edge in every idle cycle.
+
+============================================  ========  ========
+Figure (gated wrapper, 1,104 cycles)          clk0      clk1
+============================================  ========  ========
+Cycles selected                               191       384
+Rising edges at the pin                       231       424
+Rising edges in idle cycles                   0         0
+Selected cycles without an edge               0         0
+Edges in the 40 test-mode cycles              40        40
+Edges in power-up and reset cycles            0         0
+Reads checked, wrong                                    384, 0
+Reads after a 200-cycle idle run                        2
+Back-to-back reads                                      32
+Test-mode writes, words changed on read-back  40, 0
+============================================  ========  ========
+
+On the free-running copy the same bench counts 873 and 680 edges in idle
+cycles and 538 idle cycles on which dout1 is unknown, and ends BENCH FAIL.
+The bench takes the gate's power-up state from the cell model, which
+resolves in the first low phase, so a latch that powers up at 1 is not
+covered.

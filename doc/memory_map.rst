@@ -67,6 +67,17 @@ Edge                four 6-bit messages, lane 4g+i in bits 6i+5:6i, bits 31:24 z
 Edge rows 0 to 15   in the decision pass, payload byte 16c+i in byte (c mod 4) of row i
 ==================  ==================================================================
 
+Port clocks
+-----------
+
+Each macro port has its own clock gate in the wrapper, enabled by the
+request that drives the port's chip select, so a port is clocked only in
+the cycles in which it is selected. The gates are ``<macro>/write_gate/gate``
+for port 0 (``clk0``) and ``<macro>/read_gate/gate`` for port 1 (``clk1``),
+for example ``edg0_lo/read_gate/gate``. In shift both ports are deselected
+and both gates pass the clock. On idle cycles ``dout1`` holds the last word
+read, and no reader uses it.
+
 Timing
 ------
 

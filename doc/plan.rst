@@ -279,6 +279,47 @@ Word layouts:
 - During the decision pass rows 0 to 15 hold payload bytes, byte (c mod 4) of
   row i being payload byte 16c + i.
 
+Port clock gates
+~~~~~~~~~~~~~~~~
+
+The macro's Liberty view charges 9.59 pJ on every edge of clk0 and clk1,
+whether or not the port is selected, so a free-running port costs 1.53 mW at
+80 MHz and the twenty ports 30.7 mW. On the workload (run clean-5) the ports are selected
+in 3% (sym_b1 port 0) to 45% (edg0_lo port 1) of the cycles, 26% on average.
+Each port's clock therefore comes from its own clock gate in the SRAM
+wrapper (``sram_macro``):
+
+=======  ==============================  ====================================
+Port     Gate enable                     Chip select
+=======  ==============================  ====================================
+0        ``write_enable & ~test_mode``   ``csb0 = ~(write_enable & ~test_mode)``
+1        ``read_enable & ~test_mode``    ``csb1 = ~(read_enable & ~test_mode)``
+=======  ==============================  ====================================
+
+- The enable is the request that drives the chip select, so the macro sees
+  a clock edge in exactly the cycles in which it is selected.
+- The gate's latch needs the request about 0.25 ns before the gate's own
+  clock at ss, and that clock leads the macro's by the gate delay, so the
+  request must reach the gate about 0.5 ns earlier than it must reach csb.
+  The requests leave registers a cycle ahead with several nanoseconds to
+  spare, and sign-off times the gating check at the gate.
+- Reads keep their one-cycle latency. The address is registered at the
+  gated rising edge and the data follows the falling edge, which the gate
+  passes unchanged. On idle cycles dout1 holds the last word read, and the
+  bank-select mux and capture register ignore it as before.
+- In shift, ``test_mode`` holds both chip selects high and drives the gate's
+  test enable, so the deselected ports see the clock through the gate. Shift
+  timing then sees the same gate delay as func, and hold repair, which runs
+  with the test ports free, covers both modes.
+- Each gate is a ``sky130_fd_sc_hd__sdlclkp_2``. The flow takes the gate's
+  clock from the leaf net of the register nearest the macro pin, as it did
+  for the macro pin itself, and stands the gate 4 um from the pin, so the
+  leaf net takes the long wire and the gate drives only a stub. The macro's
+  clock then arrives one gate delay after its registers' (about 0.3 ns at
+  ss). The half-cycle read path has over 2.5 ns of slack to give, and the
+  hold checks at the macro's inputs grow by the same delay, which hold
+  repair covers at the fast corner.
+
 Old-to-new memory map
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -9,16 +9,23 @@ read_sdc constraints/func.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# MACRO CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the flops. Their clock pins are taken off here and hung on the
-# leaf nets of the registers beside them once the tree is built.
+# MACRO CLOCK GATES
+# Each macro port's clock comes from a clock gate of its own in the SRAM
+# wrapper. The tree builder would give the gates a tree of their own,
+# clocked well ahead of the flops, so their clock pins are taken off here
+# and hung on the leaf nets of the registers beside the macros once the
+# tree is built.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {clk0 clk1} {
-        set iterm [$inst findITerm $pin]
-        dict set macro_clocks $iterm [$iterm getNet]
+        set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm GCLK] eq "NULL"} {
+            puts stderr "cts: [$inst getName]/$pin is not driven by a clock gate"
+            exit 1
+        }
+        set iterm [[$driver getInst] findITerm CLK]
+        dict set macro_clocks $iterm [list [$iterm getNet] [$inst findITerm $pin]]
         $iterm disconnect
     }
 }
@@ -182,8 +189,8 @@ foreach name $trunk_buffers {
 }
 puts "cts: trunk buffers removed: $trunk_buffers"
 
-# A leaf net qualifies when no clock gate lies between it and the macro's
-# own clock root
+# A leaf net qualifies when no clock gate lies between it and the macro
+# gate's own clock root
 proc ungated_root {net} {
     while {1} {
         set driver [$net getFirstOutput]
@@ -196,9 +203,9 @@ proc ungated_root {net} {
     }
 }
 
-# Each macro pin joins the leaf net of the nearest flop on such a branch.
-# For clk1 those are the read path's capture registers, which stand at the
-# macro's dout1 edge.
+# Each macro gate joins the leaf net of the flop nearest its macro pin on
+# such a branch. For clk1 those are the read path's capture registers,
+# which stand at the macro's dout1 edge.
 set flops {}
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
@@ -209,8 +216,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {iterm root} $macro_clocks {
-    lassign [centre [$iterm getBBox]] px py
+dict for {iterm entry} $macro_clocks {
+    lassign $entry root macro_pin
+    lassign [centre [$macro_pin getBBox]] px py
     set best ""
     foreach flop $flops {
         lassign $flop fx fy net flop_root
@@ -222,12 +230,27 @@ dict for {iterm root} $macro_clocks {
         }
     }
     if {$best eq ""} {
-        puts stderr "cts: no flop on [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        puts stderr "cts: no flop on [$root getName] for [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
         exit 1
     }
+    # The gate stands beside the macro pin and the leaf net takes the wire,
+    # since a gate beside the flop drove up to 521 um to the pin on its
+    # own weak output
+    set gate [$iterm getInst]
     $iterm connect $leaf
-    puts [format "cts: %s/%s on %s, %.0f um from its flop" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$leaf getName] [ord::dbu_to_microns $best]]
+    set box [$macro_pin getBBox]
+    set macro_box [[$macro_pin getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set step [ord::microns_to_dbu 4]
+    if {$x - [$macro_box xMin] < $step} { set x [expr {[$macro_box xMin] - $step - [[$gate getMaster] getWidth]}] }
+    if {[$macro_box xMax] - $x < $step} { set x [expr {[$macro_box xMax] + $step}] }
+    if {$y - [$macro_box yMin] < $step} { set y [expr {[$macro_box yMin] - $step - [[$gate getMaster] getHeight]}] }
+    if {[$macro_box yMax] - $y < $step} { set y [expr {[$macro_box yMax] + $step}] }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s on %s for %s/%s, its flop %.0f um from the macro pin" [$gate getName] [$leaf getName] \
+        [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName] [ord::dbu_to_microns $best]]
 }
 
 # PCLK PIN BUFFER

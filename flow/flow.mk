@@ -129,7 +129,8 @@ flow-handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb flow/abstract.
 # SIGN-OFF
 # Every check runs, whatever failed before it, and the target fails at the
 # end if any did
-flow-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png $(FLOW_BUILD)/reports/5_2_tree.rpt
+flow-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png $(FLOW_BUILD)/reports/5_2_tree.rpt \
+              $(FLOW_BUILD)/reports/6_final_flow.rpt
 	status=0; \
 	signoff run signoff/jalap_fec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	TREE_DB=$(FLOW_BUILD)/6_final.odb TREE_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
@@ -144,9 +145,17 @@ flow-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png $(FLOW_BUILD)/
 	    grep -q '^BENCH FAIL: ' $(FLOW_BUILD)/logs/scan_shift_cut.log || status=1; \
 	scripts/four_state.sh || status=1; \
 	scripts/memory_latency.sh || status=1; \
+	scripts/macro_clock_gate.sh || status=1; \
 	scripts/macro_count.sh $(FLOW_BUILD)/6_final.v || status=1; \
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+# The flow's own figures on the last ECO round, from its own extraction, to
+# set beside the sign-off run's
+$(FLOW_BUILD)/reports/6_final_flow.rpt: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef \
+                                        $(FLOW_BUILD)/6_final.fast.spef flow/final_report.tcl $(STAGE_COMMON)
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_final_report.log flow/final_report.tcl
+	grep -q '^final: end of report' $@
 
 # Levels and delay per level of the tree at ss, by branch
 $(FLOW_BUILD)/reports/5_2_tree.rpt: $(FLOW_BUILD)/5_2_cts.odb scripts/clock_tree_report.tcl

@@ -11,19 +11,45 @@ module sram_macro (
     output logic [31:0] read_data
 );
 
+    logic        write_request;
+    logic        read_request;
+    logic        write_clk;
+    logic        read_clk;
     logic [31:0] unused_port0_data;
 
     // Test mode deselects both ports, so scan never reaches the array
+    assign write_request = write_enable & ~test_mode;
+    assign read_request = read_enable & ~test_mode;
+
+    // PORT CLOCK GATES
+    // The macro's Liberty charges every clock edge whether or not the port
+    // is selected, so each port's clock runs only in the cycles whose
+    // request drives its chip select. Test mode opens both gates, and the
+    // deselected ports then see the clock as before.
+    clock_gate write_gate (
+        .clk       (clk),
+        .enable    (write_request),
+        .scan_en   (test_mode),
+        .gated_clk (write_clk)
+    );
+
+    clock_gate read_gate (
+        .clk       (clk),
+        .enable    (read_request),
+        .scan_en   (test_mode),
+        .gated_clk (read_clk)
+    );
+
     sky130_sram_1kbyte_1rw1r_32x256_8 sram (
-        .clk0   (clk),
-        .csb0   (~(write_enable & ~test_mode)),
+        .clk0   (write_clk),
+        .csb0   (~write_request),
         .web0   (1'b0),
         .wmask0 (write_mask),
         .addr0  (write_address),
         .din0   (write_data),
         .dout0  (unused_port0_data),
-        .clk1   (clk),
-        .csb1   (~(read_enable & ~test_mode)),
+        .clk1   (read_clk),
+        .csb1   (~read_request),
         .addr1  (read_address),
         .dout1  (read_data)
     );
