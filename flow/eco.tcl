@@ -32,19 +32,34 @@ puts [format "eco: extracted setup %.3f ns, hold %.3f ns, %d slew and capacitanc
 set eco_last [expr {[info exists env(ECO_LAST)] && $env(ECO_LAST)}]
 
 # ANTENNAS
-# Nets that check_antennas lists, each with the pins it lists under it
+# Nets that check_antennas lists, each with the pins under it that have a
+# VIOLATED ratio. The report also lists the other pins of a violating net,
+# and taking them all put 102 buffers beside 14 violating pins in run
+# clean-5's first round.
 proc antenna_nets {report} {
     set nets {}
     set net ""
+    set pin ""
     set in [open $report]
     foreach line [split [read $in] \n] {
         if {[regexp {^Net:\s+(\S+)} $line -> net]} {
             dict set nets $net {}
+            set pin ""
         } elseif {$net ne "" && [regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-            dict lappend nets $net $pin
+        } elseif {$pin ne "" && [string match {*(VIOLATED)*} $line]} {
+            if {[lsearch -exact [dict get $nets $net] $pin] < 0} {
+                dict lappend nets $net $pin
+            }
         }
     }
     close $in
+    # A listed net with no violating pin is a report this parser misreads
+    dict for {name pins} $nets {
+        if {[llength $pins] == 0} {
+            puts stderr "eco: antenna report lists net $name with no VIOLATED pin"
+            exit 1
+        }
+    }
     return $nets
 }
 proc pin_location {pin} {
