@@ -216,6 +216,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set macro_gate_reach 100.0
+set macro_buffers {}
 dict for {iterm entry} $macro_clocks {
     lassign $entry root macro_pin
     lassign [centre [$macro_pin getBBox]] px py
@@ -233,11 +235,31 @@ dict for {iterm entry} $macro_clocks {
         puts stderr "cts: no flop on [$root getName] for [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
         exit 1
     }
-    # The gate stands beside the macro pin and the leaf net takes the wire,
-    # since a gate beside the flop drove up to 521 um to the pin on its
-    # own weak output
+    # The gate stands beside the macro pin, since a gate beside the flop
+    # drove up to 521 um to the pin on its own weak output. A leaf net that
+    # also took such a wire gave the worst register clock slew of run
+    # clean-5 (144.4 ps at tt), so a gate far from its flop gets a buffer of
+    # the leaf buffer's size, fed from the leaf buffer's own input, and only
+    # that buffer's net takes the wire.
     set gate [$iterm getInst]
-    $iterm connect $leaf
+    set leaf_driver [[$leaf getFirstOutput] getInst]
+    set leaf_input [$leaf_driver findITerm A]
+    if {[ord::dbu_to_microns $best] > $macro_gate_reach && $leaf_input ne "NULL"
+        && [string match *__clkbuf_* [[$leaf_driver getMaster] getName]]} {
+        set name macro_clock_buffer_[llength [dict keys $macro_buffers]]
+        set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$leaf_input getNet]
+        [$buffer findITerm X] connect $net
+        $iterm connect $net
+        $buffer setLocation {*}[$leaf_driver getLocation]
+        $buffer setPlacementStatus PLACED
+        dict set macro_buffers $name [$leaf_driver getName]
+        set leaf $net
+    } else {
+        $iterm connect $leaf
+    }
     set box [$macro_pin getBBox]
     set macro_box [[$macro_pin getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
