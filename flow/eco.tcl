@@ -113,6 +113,47 @@ set antenna_before [check_antennas -report_file $build_dir/reports/${eco_out}_an
 set antenna_start_pins [antenna_pins $build_dir/reports/${eco_out}_antenna_before.rpt]
 puts "eco: $antenna_before antenna violations at the start, [llength $antenna_start_pins] pins on their nets to buffer"
 
+# ECO ROUTE
+# An incremental detailed route can stop on a pin without an access point
+# (DRT-1231), on a cell next to the changes. Run t1 stopped so on
+# decoded_output.dec_data[6] in its first round. The instance's nets lose
+# their wires and the route runs again, up to three times. The tool names
+# the pin only in its message, so the route's output is captured and
+# printed again.
+proc eco_detailed_route {report} {
+    set handled {}
+    for {set attempt 1} {1} {incr attempt} {
+        utl::redirectStringBegin
+        set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+        set output [utl::redirectStringEnd]
+        puts -nonewline $output
+        if {!$failed} return
+        set pins {}
+        foreach line [split $output \n] {
+            if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && $pin ni $handled} {
+                lappend pins $pin
+            }
+        }
+        if {$attempt > 3 || ![llength $pins]} {
+            error $message
+        }
+        foreach pin $pins {
+            lappend handled $pin
+            set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for the pin $pin of DRT-1231"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        puts "eco: detailed route stopped on pins without access point ($pins), their instances' nets lose their wires, attempt [expr {$attempt + 1}]"
+    }
+}
+
 # WHAT THE EXTRACTION SHOWS
 # Pins over the slew or capacitance limit: the cells that drive their
 # nets, and macro outputs among the drivers. Clock nets are left to the
@@ -547,8 +588,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
     puts "eco: [dict size $touched] nets rerouted"
 
     global_route -end_incremental
-    detailed_route \
-        -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
+    eco_detailed_route $build_dir/reports/${eco_out}_drc.rpt
 
     # Rerouted long nets can break the antenna rules again. Diodes and
     # buffers beside the pins left take turns, the count is taken after
@@ -596,8 +636,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
             global_route -end_incremental
             puts "eco: antenna pass $round, [llength $pins] buffers beside the pins left, [dict size $touched] nets rerouted"
         }
-        detailed_route \
-            -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
+        eco_detailed_route $build_dir/reports/${eco_out}_drc.rpt
         set antenna_left [check_antennas -report_file $build_dir/reports/${eco_out}_antenna.rpt]
         puts "eco: antenna pass $round, $antenna_left violations left"
     }
