@@ -12,7 +12,7 @@ GROUPS = [
     ('Clock gates, window-buffer entries', lambda inst, cell: 'lclkp' in cell and 'buffer/entry' in inst),
     ('Clock gates, others', lambda inst, cell: 'lclkp' in cell),
     ('Clock buffers and delay cells', lambda inst, cell: re.search(r'__(clkbuf|clkdlybuf|clkinv)', cell)
-        and not re.search(r'(^|/)(place|hold|eco_|wire|load_slew|address_driver|read_buffer)', inst)),
+        and not re.search(r'(^|/)(place|hold|eco_|wire|load_slew|address_driver|read_buffer|input|output)\d|(^|/)(address_driver|read_buffer|eco_)', inst)),
     ('Clock tree dummy loads', lambda inst, cell: re.search(r'(^|/)clkload', inst)),
     ('Enable flops (sedfxtp), lanes', lambda inst, cell: 'sedfxtp' in cell and 'lane_unit' in inst),
     ('Enable flops (sedfxtp), others', lambda inst, cell: 'sedfxtp' in cell),
@@ -22,6 +22,7 @@ GROUPS = [
     ('Buffers, placement repair', lambda inst, cell: re.search(r'(^|/)place\d', inst)),
     ('Buffers, macro address drivers', lambda inst, cell: re.search(r'(^|/)address_driver', inst)),
     ('Buffers, macro read pins', lambda inst, cell: re.search(r'(^|/)read_buffer', inst)),
+    ('Buffers, ports', lambda inst, cell: re.search(r'^(input|output)\d', inst)),
     ('Buffers, hold repair', lambda inst, cell: re.search(r'(^|/)hold\d', inst)),
     ('Buffers, ECO', lambda inst, cell: re.search(r'(^|/)eco_', inst)),
     ('Buffers and inverters, others', lambda inst, cell: re.search(r'__(buf|inv|bufinv|dlygate|dlymetal|clkbuf|clkdlybuf)', cell)),
