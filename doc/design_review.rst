@@ -226,6 +226,11 @@ and are estimates until the next routed run.
      - minor
      - The plan now states that shift timing sees the gate's delay as func does. Hold repair after the tree runs with test_mode free, so it sees both modes.
      - Sign-off hold in shift at ff
+   * - 26
+     - Found by the shift-mode constraint check of ``make ci`` on the placed database, not by the review. With the gate's enable taken as ``write_enable & ~test_mode``, case analysis in shift holds it at 0, and the timer then reads the gate's output as constant although the test enable is 1. Both ports of every macro went unclocked in shift, and the 64 channel-pair capture registers, fed only from the macros, had no constraint.
+     - serious
+     - The gates now take ``write_enable`` and ``read_enable`` ahead of ``test_mode``, which still holds both chip selects high and drives the test enable. Operation is unchanged, since ``test_mode`` is 0 there.
+     - ``make ci`` (the flow's shift SDC check on the placed database) and sign-off's constrained check in shift
 
 Cases that showed no fault:
 

@@ -289,15 +289,18 @@ in 3% (sym_b1 port 0) to 45% (edg0_lo port 1) of the cycles, 26% on average.
 Each port's clock therefore comes from its own clock gate in the SRAM
 wrapper (``sram_macro``):
 
-=======  ==============================  ====================================
-Port     Gate enable                     Chip select
-=======  ==============================  ====================================
-0        ``write_enable & ~test_mode``   ``csb0 = ~(write_enable & ~test_mode)``
-1        ``read_enable & ~test_mode``    ``csb1 = ~(read_enable & ~test_mode)``
-=======  ==============================  ====================================
+=======  ================  =========================  ====================================
+Port     Gate enable       Gate test enable           Chip select
+=======  ================  =========================  ====================================
+0        ``write_enable``  ``test_mode``              ``csb0 = ~(write_enable & ~test_mode)``
+1        ``read_enable``   ``test_mode``              ``csb1 = ~(read_enable & ~test_mode)``
+=======  ================  =========================  ====================================
 
-- The enable is the request that drives the chip select, so the macro sees
-  a clock edge in exactly the cycles in which it is selected.
+- The enable is the request that drives the chip select, so in operation
+  the macro sees a clock edge in exactly the cycles in which it is
+  selected. The enable is taken ahead of ``test_mode``: with the enable
+  held at 0 by case analysis in shift, the timer reads the gate's output as
+  constant despite the test enable, and the macros would go unclocked.
 - The gate's latch needs the request about 0.25 ns before the gate's own
   clock at ss, and that clock leads the macro's by the gate delay, so the
   request must reach the gate about 0.5 ns earlier than it must reach csb.

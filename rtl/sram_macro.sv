@@ -25,17 +25,19 @@ module sram_macro (
     // The macro's Liberty charges every clock edge whether or not the port
     // is selected, so each port's clock runs only in the cycles whose
     // request drives its chip select. Test mode opens both gates, and the
-    // deselected ports then see the clock as before.
+    // deselected ports then see the clock as before. The gates take the
+    // request ahead of test_mode, since the timer reads the cell's output
+    // as constant when its enable is held at 0, whatever the test enable.
     clock_gate write_gate (
         .clk       (clk),
-        .enable    (write_request),
+        .enable    (write_enable),
         .scan_en   (test_mode),
         .gated_clk (write_clk)
     );
 
     clock_gate read_gate (
         .clk       (clk),
-        .enable    (read_request),
+        .enable    (read_enable),
         .scan_en   (test_mode),
         .gated_clk (read_clk)
     );
