@@ -547,7 +547,13 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
     # place for the repairs, with 20% of margin on the limits.
     estimate_parasitics -placement
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin $setup_margin
+
+    # Setup is repaired to 0.6 ns here, not to the tree stage's 0.05 ns, to
+    # keep the specification's margin of 0.5 ns at ss. In run clean-6 one
+    # path into a lane's phase-gated register ran through seven hold delay
+    # cells and read +0.412 ns by extraction, with 0.55 ns of hold slack to
+    # give back at ff.
+    repair_timing -setup -setup_margin 0.6
     repair_timing -hold -hold_margin $eco_hold_margin
 
     set locked {}
