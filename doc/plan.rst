@@ -406,12 +406,6 @@ chains, and no chain mixes clk and pclk flops.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on its test
 enable) stop each lane, the demapper and every window-buffer entry when idle.
-Below its own gate each lane has five more. Three pass the lane clock in one
-phase each, for the registers of both units that load once in three cycles.
-One clocks the forward metric, and one the window's start, end and boundary
-metrics, which keep their own load conditions behind it. Only the
-variable-node message sum, loaded in two phases of three, stays an enable
-flop on the lane clock.
 Synchronizers, clock gates and SRAMs are behind wrappers.
 
 Floorplan

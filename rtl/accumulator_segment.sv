@@ -1,9 +1,7 @@
 // Forward and backward min-sum recursions of one lane's parity segment.
 module accumulator_segment (
     input  logic        clk,
-    input  logic [2:0]  phase_clk,         // lane clock in each phase
-    input  logic        scan_en,
-    input  logic [1:0]  phase,             // low bits of the one-hot phase, message e of a check arrives in phase e
+    input  logic [2:0]  phase,             // one-hot, message e of a check arrives in phase e
     input  logic        clear,             // burst start
     input  logic [5:0]  message,           // variable-to-check, two's complement
     input  logic [5:0]  channel_llr,       // lane field of a parity channel word, forward in phase 1, backward in phase 0
@@ -67,21 +65,29 @@ module accumulator_segment (
     logic [5:0] forward_partial;
     logic [5:0] alpha_next;
 
-    always_ff @(posedge phase_clk[0]) begin
-        first_message <= to_magnitude(message);
+    always_ff @(posedge clk) begin
+        if (phase[0]) begin
+            first_message <= to_magnitude(message);
+        end
     end
 
-    always_ff @(posedge phase_clk[1]) begin
-        second_message <= to_magnitude(message);
-        parity_llr <= to_magnitude(channel_llr);
+    always_ff @(posedge clk) begin
+        if (phase[1]) begin
+            second_message <= to_magnitude(message);
+            parity_llr <= to_magnitude(channel_llr);
+        end
     end
 
-    always_ff @(posedge phase_clk[2]) begin
-        third_message <= to_magnitude(message);
+    always_ff @(posedge clk) begin
+        if (phase[2]) begin
+            third_message <= to_magnitude(message);
+        end
     end
 
-    always_ff @(posedge phase_clk[0]) begin
-        forward_partial <= boxplus(boxplus(first_message, second_message), third_message);
+    always_ff @(posedge clk) begin
+        if (phase[0]) begin
+            forward_partial <= boxplus(boxplus(first_message, second_message), third_message);
+        end
     end
 
     assign buffer_write_entry = {alpha, third_message, second_message, first_message};
@@ -94,21 +100,12 @@ module accumulator_segment (
         .updated (alpha_next)
     );
 
-    logic alpha_clk;
-
-    clock_gate alpha_gate (
-        .clk       (clk),
-        .enable    (clear | alpha_start | alpha_step),
-        .scan_en   (scan_en),
-        .gated_clk (alpha_clk)
-    );
-
-    always_ff @(posedge alpha_clk) begin
+    always_ff @(posedge clk) begin
         if (clear) begin
             alpha <= 6'd0;
         end else if (alpha_start) begin
             alpha <= alpha_start_value;
-        end else begin
+        end else if (alpha_step) begin
             alpha <= alpha_next;
         end
     end
@@ -121,8 +118,10 @@ module accumulator_segment (
     logic [5:0]  entry_alpha;
     logic [5:0]  backward_llr;
 
-    always_ff @(posedge phase_clk[1]) begin
-        entry <= buffer_read_entry;
+    always_ff @(posedge clk) begin
+        if (phase[1]) begin
+            entry <= buffer_read_entry;
+        end
     end
 
     assign entry_first = entry[5:0];
@@ -132,8 +131,10 @@ module accumulator_segment (
 
     // The parity LLR is read again from the channel memory rather than kept
     // in the window buffer, which saves a sixth of its flops
-    always_ff @(posedge phase_clk[0]) begin
-        backward_llr <= to_magnitude(channel_llr);
+    always_ff @(posedge clk) begin
+        if (phase[0]) begin
+            backward_llr <= to_magnitude(channel_llr);
+        end
     end
 
     logic [5:0] backward_partial;
@@ -142,12 +143,14 @@ module accumulator_segment (
     logic [5:0] without_third;
     logic [5:0] all_apriori;       // bp(alpha, v0, v1, v2), two's complement
 
-    always_ff @(posedge phase_clk[2]) begin
-        backward_partial <= boxplus(boxplus(entry_first, entry_second), entry_third);
-        without_first <= boxplus(boxplus(entry_alpha, entry_second), entry_third);
-        without_second <= boxplus(boxplus(entry_alpha, entry_first), entry_third);
-        without_third <= boxplus(boxplus(entry_alpha, entry_first), entry_second);
-        all_apriori <= to_twos(boxplus(boxplus(entry_alpha, entry_third), boxplus(entry_first, entry_second)));
+    always_ff @(posedge clk) begin
+        if (phase[2]) begin
+            backward_partial <= boxplus(boxplus(entry_first, entry_second), entry_third);
+            without_first <= boxplus(boxplus(entry_alpha, entry_second), entry_third);
+            without_second <= boxplus(boxplus(entry_alpha, entry_first), entry_third);
+            without_third <= boxplus(boxplus(entry_alpha, entry_first), entry_second);
+            all_apriori <= to_twos(boxplus(boxplus(entry_alpha, entry_third), boxplus(entry_first, entry_second)));
+        end
     end
 
     // BACKWARD RECURSION
@@ -161,18 +164,8 @@ module accumulator_segment (
     logic [5:0] loop_partial;
     logic [5:0] gamma_next;
     logic [5:0] boundary [3];
-    logic       window_clk;
 
-    // One gate serves the window's start, end and boundary registers, and
-    // each keeps its own load condition inside
-    clock_gate window_gate (
-        .clk       (clk),
-        .enable    (clear | window_load | boundary_store),
-        .scan_en   (scan_en),
-        .gated_clk (window_clk)
-    );
-
-    always_ff @(posedge window_clk) begin
+    always_ff @(posedge clk) begin
         if (window_load) begin
             if (window == 2'd3) begin
                 start_beta <= next_lane_beta;
@@ -192,9 +185,11 @@ module accumulator_segment (
         .updated (gamma_next)
     );
 
-    always_ff @(posedge phase_clk[2]) begin
-        gamma <= gamma_next;
-        beta <= to_twos(boxplus(loop_metric, loop_partial));
+    always_ff @(posedge clk) begin
+        if (phase[2]) begin
+            gamma <= gamma_next;
+            beta <= to_twos(boxplus(loop_metric, loop_partial));
+        end
     end
 
     // WINDOW BOUNDARIES
@@ -202,7 +197,7 @@ module accumulator_segment (
 
     assign window_end_beta = boxplus(gamma, backward_partial);
 
-    always_ff @(posedge window_clk) begin
+    always_ff @(posedge clk) begin
         if (clear) begin
             boundary[0] <= 6'd0;
             boundary[1] <= 6'd0;
@@ -212,7 +207,7 @@ module accumulator_segment (
         end
     end
 
-    always_ff @(posedge window_clk) begin
+    always_ff @(posedge clk) begin
         if (boundary_store && boundary_window == 2'd0) begin
             first_beta <= window_end_beta;
         end
@@ -236,8 +231,10 @@ module accumulator_segment (
         edge_message <= to_twos(boxplus(excluded, gamma));
     end
 
-    always_ff @(posedge phase_clk[0]) begin
-        parity_apriori <= saturate(7'({all_apriori[5], all_apriori} + {beta[5], beta}));
+    always_ff @(posedge clk) begin
+        if (phase[0]) begin
+            parity_apriori <= saturate(7'({all_apriori[5], all_apriori} + {beta[5], beta}));
+        end
     end
 
 endmodule

@@ -44,18 +44,6 @@ module decoder_lane (
         .gated_clk (lane_clk)
     );
 
-    // PHASE CLOCKS
-    logic [2:0] phase_clk;
-
-    for (genvar index = 0; index < 3; index++) begin : phase_gates
-        clock_gate gate (
-            .clk       (lane_clk),
-            .enable    (phase[index]),
-            .scan_en   (scan_en),
-            .gated_clk (phase_clk[index])
-        );
-    end
-
     // INCOMING MESSAGE
     // The edge memory is not read in the first pass, so its messages are forced to zero
     logic [5:0] message;
@@ -74,7 +62,6 @@ module decoder_lane (
 
     variable_node_unit variable_nodes (
         .clk          (lane_clk),
-        .phase_clk    (phase_clk),
         .phase        (phase),
         .message      (message),
         .channel_llr  (channel_llr),
@@ -91,9 +78,7 @@ module decoder_lane (
 
     accumulator_segment accumulator (
         .clk                (lane_clk),
-        .phase_clk          (phase_clk),
-        .scan_en            (scan_en),
-        .phase              (phase[1:0]),
+        .phase              (phase),
         .clear              (clear),
         .message            (message),
         .channel_llr        (channel_llr),

@@ -1,7 +1,6 @@
 // Variable-node sums, messages and decisions of one lane.
 module variable_node_unit (
     input  logic       clk,
-    input  logic [2:0] phase_clk,      // lane clock in each phase
     input  logic [2:0] phase,          // one-hot, message e of a bit arrives in phase e
     input  logic [5:0] message,        // check-to-variable, two's complement
     input  logic [5:0] channel_llr,    // lane field of the channel word, valid in phase 2
@@ -45,11 +44,12 @@ module variable_node_unit (
     assign total_negative = {partial[7], partial} + message_wide > 9'd255;
 
     // PHASE 0: FIRST MESSAGE
-    always_ff @(posedge phase_clk[0]) begin
-        with_first <= 7'(channel_wide + message_wide);
+    always_ff @(posedge clk) begin
+        if (phase[0]) begin
+            with_first <= 7'(channel_wide + message_wide);
+        end
     end
 
-    // The sum loads in two phases of three, too often for a gate of its own to pay
     always_ff @(posedge clk) begin
         if (phase[0]) begin
             message_sum <= 7'(message_wide);
@@ -59,17 +59,21 @@ module variable_node_unit (
     end
 
     // PHASE 1: SECOND MESSAGE
-    always_ff @(posedge phase_clk[1]) begin
-        with_second <= 7'(channel_wide + message_wide);
-        partial <= first_total[7:0];
+    always_ff @(posedge clk) begin
+        if (phase[1]) begin
+            with_second <= 7'(channel_wide + message_wide);
+            partial <= first_total[7:0];
+        end
     end
 
     // PHASE 2: THIRD MESSAGE
-    always_ff @(posedge phase_clk[2]) begin
-        held <= saturate(first_total);
-        apriori <= saturate(sum_total);
-        payload_byte <= {total_negative, payload_byte[7:1]};
-        channel <= channel_llr;
+    always_ff @(posedge clk) begin
+        if (phase[2]) begin
+            held <= saturate(first_total);
+            apriori <= saturate(sum_total);
+            payload_byte <= {total_negative, payload_byte[7:1]};
+            channel <= channel_llr;
+        end
     end
 
     // Edges leave in the order 2, 0, 1 because edge 2 needs no third message
