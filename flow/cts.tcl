@@ -239,9 +239,20 @@ dict for {iterm entry} $macro_clocks {
     # drove up to 521 um to the pin on its own weak output. A leaf net that
     # also took such a wire gave the worst register clock slew of run
     # clean-5 (144.4 ps at tt), so a gate far from its flop gets a buffer of
-    # the leaf buffer's size, fed from the leaf buffer's own input, and only
-    # that buffer's net takes the wire.
+    # the leaf buffer's size, fed from the leaf buffer's own input. The
+    # buffer stands halfway to the gate: beside the leaf buffer it drove
+    # 702 um to the gate's clock pin in run clean-6, at 0.17 ns over the
+    # slew limit there.
     set gate [$iterm getInst]
+    set box [$macro_pin getBBox]
+    set macro_box [[$macro_pin getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set step [ord::microns_to_dbu 4]
+    if {$x - [$macro_box xMin] < $step} { set x [expr {[$macro_box xMin] - $step - [[$gate getMaster] getWidth]}] }
+    if {[$macro_box xMax] - $x < $step} { set x [expr {[$macro_box xMax] + $step}] }
+    if {$y - [$macro_box yMin] < $step} { set y [expr {[$macro_box yMin] - $step - [[$gate getMaster] getHeight]}] }
+    if {[$macro_box yMax] - $y < $step} { set y [expr {[$macro_box yMax] + $step}] }
     set leaf_driver [[$leaf getFirstOutput] getInst]
     set leaf_input [$leaf_driver findITerm A]
     if {[ord::dbu_to_microns $best] > $macro_gate_reach && $leaf_input ne "NULL"
@@ -253,22 +264,14 @@ dict for {iterm entry} $macro_clocks {
         [$buffer findITerm A] connect [$leaf_input getNet]
         [$buffer findITerm X] connect $net
         $iterm connect $net
-        $buffer setLocation {*}[$leaf_driver getLocation]
+        lassign [$leaf_driver getLocation] driver_x driver_y
+        $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
         $buffer setPlacementStatus PLACED
         dict set macro_buffers $name [$leaf_driver getName]
         set leaf $net
     } else {
         $iterm connect $leaf
     }
-    set box [$macro_pin getBBox]
-    set macro_box [[$macro_pin getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set step [ord::microns_to_dbu 4]
-    if {$x - [$macro_box xMin] < $step} { set x [expr {[$macro_box xMin] - $step - [[$gate getMaster] getWidth]}] }
-    if {[$macro_box xMax] - $x < $step} { set x [expr {[$macro_box xMax] + $step}] }
-    if {$y - [$macro_box yMin] < $step} { set y [expr {[$macro_box yMin] - $step - [[$gate getMaster] getHeight]}] }
-    if {[$macro_box yMax] - $y < $step} { set y [expr {[$macro_box yMax] + $step}] }
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     puts [format "cts: %s on %s for %s/%s, its flop %.0f um from the macro pin" [$gate getName] [$leaf getName] \
