@@ -36,6 +36,10 @@ tree-10     fd845ed+  global route, adopted tree          +0.61     0.00  0.00  
 clean-3     fd845ed   make signoff, stopped in routing    +0.19     0.00  -0.12     0         n/a    2,514,169 (51%)
 clean-4     936b9bc   make signoff, SIGNOFF FAIL          +1.01     0.00  +0.02     0         0      2,509,346 (51%)
 clean-5     2cbf419   make signoff, SIGNOFF PASS          +1.02     0.00  +0.04     0         0      2,511,934 (51%)
+power-1     8f0a682+  first ECO round, DRT-1231 stop      +0.14     0.00  -0.02     0         n/a    2,506,808 (51%)
+power-2     0b86b19   tree stage, lane gates              +0.71     0.00  +0.09     n/a       n/a    n/a
+power-3     72391df   tree stage, macro clock buffers     +0.71     0.00  +0.09     n/a       n/a    n/a
+clean-6     393dd9f   make signoff, SIGNOFF FAIL          +0.42     0.00  +0.07     0         0      2,507,515 (51%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -59,3 +63,4 @@ the same flow with antenna repair allowed the global route's overflow.
 * signoff_third.rst: make signoff from an empty build with the new tree, and the earlier tree beside it (runs clean-3, clean-4), with the final tree and the worst slack by path class
 * cts_trunk.rst: the clock tree read by branch and level, and ten attempts at its insertion delay (runs tree-1 to tree-10; tree-10 adopted)
 * signoff_fourth.rst: the two misses of clean-4 read again, the ECO changed and probed, make signoff from an empty build (run clean-5, SIGNOFF PASS) and the release check on its databases
+* power_recovery.rst: release 1.1's power work, by group and cause, before and after, with runs power-1 to power-3, tree-11, clean-6 and the runs after it

@@ -1,0 +1,210 @@
+Power recovery, release 1.1
+===========================
+
+Release 1.0 (run clean-5) drew 118.9 mW at tt on the workload, with each
+macro counted at the specification's 5 mW on top of its Liberty power. The
+goal of release 1.1 is at most 100 mW a copy, with every target and margin
+of release 1.0 kept.
+
+Where the power went
+--------------------
+
+``scripts/power_groups.py`` sorts a sign-off run's ``power/instances.tsv``
+by cell group and by the cause that put a cell there (the flow's instance
+names). Run clean-5, in mW:
+
+==================================  =========  =========  =========  =========
+Group                               Cells (5)  mW (5)     Cells (6)  mW (6)
+==================================  =========  =========  =========  =========
+Macros, added by the specification         10      50.00         10      50.00
+Macros, Liberty power                      10      30.82         10       8.02
+Macro port clock gates                      0       0.00         20       0.08
+Clock gates, window-buffer entries        256       0.57        256       0.57
+Clock gates, others                        12       0.13         52       0.27
+Clock buffers and delay cells            1582      13.65       1679      11.05
+Clock tree dummy loads                    257       0.97        237       0.98
+Enable flops (sedfxtp), lanes            1592       5.98        344       0.26
+Enable flops (sedfxtp), others            110       0.24        110       0.24
+Flops, window-buffer entries             6144       0.22       6144       0.22
+Flops with reset (sdfrtp)                 780       2.82        780       2.83
+Flops, others                            1050       3.27       2298       4.52
+Buffers, placement repair                2062       4.23       2028       4.12
+Buffers, macro address drivers            200       0.13        200       0.13
+Buffers, macro read pins                  256       0.69        256       0.64
+Buffers, ports                             98       0.00         98       0.00
+Buffers, hold repair                      656       0.09       1069       0.51
+Buffers, ECO                              124       0.15         43       0.09
+Buffers and inverters, others            4069       0.85       4241       0.94
+Other logic                             36274       4.06      36462       4.34
+Total, with diodes, taps and fill      425955     118.89     425585      89.82
+==================================  =========  =========  =========  =========
+
+Clean-5's tree had 1,285 ``clkbuf_16`` among its clock buffers, on 9,696 sinks.
+Switching power was 16.6 mW of the total, on 456 pF of signal wire at tt.
+Clean-6 is the first run with every fix below, and the table's second
+column is its measurement.
+
+Causes and fixes
+----------------
+
+Macro clocks
+~~~~~~~~~~~~
+
+The SRAM's Liberty view charges 9.59 pJ on every edge of ``clk0`` and
+``clk1``, whatever ``csb0`` and ``csb1`` say, so each port that runs free
+costs 1.53 mW at 80 MHz, 30.7 mW for the twenty. We measured each port's
+duty on the workload from the chip-select activity of clean-5's power run.
+The ports are selected in 2.9% (``sym_b1`` port 0) to 45.0% (``edg0_lo``
+port 1) of the cycles, 25.7% on average, so gating them is worth about
+22.8 mW.
+
+Each port now takes its clock from a ``sdlclkp_2`` in the SRAM wrapper,
+enabled by the request that drives its chip select (plan, Memories, Port
+clock gates). The change had its own design review (design review, Port
+clock gates) and a bench of its own (``make macro-gate``). The tree stage
+hangs each gate's clock pin where the macro pin used to hang and stands
+the gate 4 um from the pin. A gate whose register is over 100 um away gets
+its own buffer, fed from the leaf buffer's input, so the registers' leaf
+net no longer carries the long wire that gave clean-5 its worst clock slew
+(144.4 ps at ``edg1_pair.read_data_0[24]``).
+
+Enable flops in the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1,592 ``sedfxtp_1`` in the lanes sat behind only their lane's gate and drew
+5.98 mW. Each lane now has five more gates below its own: three that pass
+the lane clock in one phase each, one for the forward metric and one for
+the window's start, end and boundary metrics. They clock 192 of the 199
+enable flops of a lane, which become plain scan flops; only the 7-bit
+variable-node message sum stays an enable flop. The estimate before the
+run was a saving of 3.7 to 4.8 mW. Since a plain scan flop has a smaller
+setup time than ``sedfxtp``, the tree stage's worst setup rose from +0.49 ns
+(macro gates alone) to +0.71 ns.
+
+The clock tree
+~~~~~~~~~~~~~~
+
+The tree builder was given clkbuf_4, clkbuf_8 and clkbuf_16 and logged
+clkbuf_16 as its sink and characterisation buffer: with no sink buffer
+named, it infers one at a max-capacitance derate of 0.01, which picks the
+strongest. Giving it clkbuf_8 leaves (derate 1.0) made 1,455 buffers and
+one more level for no gain. A sizing step after the tree, tried on the
+tree-stage input of power-1 (run tree-11), takes each clock buffer down to
+the smallest size whose load slew stays within 0.175 ns at ss at registers
+and 0.30 ns between buffers:
+
+==========================================  ===============================  =======================================
+tree-11, estimates at the tree stage        Builder's sizes                  Sized
+==========================================  ===============================  =======================================
+Clock buffers                               1,269 clkbuf_16                  650 clkbuf_16, 310 clkbuf_8, 309 clkbuf_4
+Clock net capacitance, pins and wire        103.6 pF                         100.5 pF
+Clock buffer power at tt, workload          13.84 mW                         11.29 mW
+Port skew at ss                             0.302 ns                         0.359 ns
+Setup at ss, hold after the stage           +0.49, +0.09 ns                  +1.37, +0.09 ns
+==========================================  ===============================  =======================================
+
+The port skew moved between 0.36 and 0.49 ns from one trial of the step to
+the next, against the limit of 0.5 ns, because the branch balance lands
+differently after the sizing. The step is not in the flow: the other fixes
+meet the goal without it, and the balance would first have to aim the free
+branch at the port registers' mean. Cutting the buffer that the builder
+puts after each clock gate, for one level less, stopped OpenROAD with
+EST-0104 at the next estimate in three tries.
+
+Smaller fixes
+~~~~~~~~~~~~~
+
+- The ECO's antenna buffers now go beside the pins that ``check_antennas``
+  marks VIOLATED, not beside every pin of a violating net (102 buffers for
+  14 such pins in clean-5's first round).
+- The last ECO round is now extracted by the flow, and
+  ``reports/6_final_flow.rpt`` gives the flow's slack and electrical
+  figures on it beside the sign-off run's.
+- An incremental detailed route that stops on a pin without an access point
+  (DRT-1231, seen in power-1's first ECO round on
+  ``decoded_output.dec_data[6]/RESET_B``) runs again with that instance's
+  nets unrouted. In power-1 the second attempt routed and the round ended
+  with no antenna violation.
+
+Left alone: the data-path buffers. The 2,062 buffers of placement repair
+draw 4.23 mW, almost all of it as switching power on the long nets that
+they drive, which the wire would cost without them, and the port clock
+gates and lane gates were enough for the goal.
+
+Runs
+----
+
+=========  ========  =========================================================================
+Run        Commit    What it showed
+=========  ========  =========================================================================
+power-1    8f0a682+  Port clock gates alone, synthesis to the first ECO round. Tree stage
+                     +0.49 ns setup, +0.09 ns hold, 531 hold buffers; global route +0.14 ns.
+                     The first ECO round stopped on DRT-1231 at
+                     ``decoded_output.dec_data[6]/RESET_B``; with the retry of 393dd9f it
+                     routed at the second attempt and ended with no antenna violation.
+power-2    0b86b19   Port and lane gates, to the tree stage: +0.71 ns, +0.09 ns, 1,061 hold
+                     buffers. Lane-clock registers at 3.26 ns mean insertion at ss, the
+                     phase-gated ones at 4.75 ns (up to 5.99).
+power-3    72391df   As power-2 with the macro clock buffers: 14 of 20 gates took one
+                     (registers 105 to 800 um from the pin), +0.71 ns, +0.09 ns.
+tree-11    (trial)   Clock buffer sizing after the tree, on power-1's scan database, not
+                     adopted (table above).
+clean-6    393dd9f   ``make signoff`` from an empty build: 89.8 mW, SIGNOFF FAIL on clock
+                     slew, port skew and shift removal (below).
+clean-7    ce9628a   ``make signoff`` from an empty build with the gates' enables ahead of
+                     ``test_mode``; its ECO stages ran at c2d9666 (below).
+clean-8    0baebae   ``make signoff`` from an empty build without the lane gates (below).
+=========  ========  =========================================================================
+
+Clean-6
+~~~~~~~
+
+Clean-6 met the power goal with 10 mW to spare and passed every check but
+two. From its sign-off run:
+
+::
+
+    PASS  power        4 of 4 items passed
+    FAIL  slack        42 of 45 items passed
+          fail removal/shift/ss_100C_1v60: -0.071231 ns (at least 0), rst_n to
+               registers.config_sink.check_count[0]$_DFF_PN0_/RESET_B; 5 of 794 endpoints miss
+    FAIL  clocks       13 of 16 items passed
+          fail port_skew/func/ss_100C_1v60/clk: 0.68768 ns (at most 0.5),
+               core/lanes[7].lane_unit/variable_nodes.payload_byte[6]$_DFF_P_/CLK at 4.706, mean 4.018
+          fail slew/func/tt_025C_1v80: 355.66 ps (at most 150),
+               core/lanes[3].lane_unit/variable_nodes.payload_byte[4]$_DFF_P_/CLK; 59 of 9676 pins over
+
+=============================================  ==================  ==================
+Figure (sign-off run)                          clean-5             clean-6
+=============================================  ==================  ==================
+Power at tt, workload, macros at 5 mW          118.9 mW            89.8 mW
+Setup, func, ss                                +1.016 ns           +0.418 ns
+Hold, func, ff                                 +0.064 ns           +0.071 ns
+Removal, shift, ss                             +0.036 ns           -0.071 ns
+Clock slew at tt                               144.4 ps            355.7 ps
+Port skew, clk, ss                             0.287 ns            0.688 ns
+Mean clk insertion at ss                       3.66 ns             4.02 ns
+Static IR drop                                 0.040%              0.032%
+Signal wire                                    2,759,018 um        2,805,666 um
+Placed cells                                   62,315              64,660
+DRC, LVS, antenna, routing                     clean               clean
+Mutants, all and control                       86.7%, 90%          93.3%, 100%
+=============================================  ==================  ==================
+
+All three come from the tree. The 59 pins over the slew limit sit on leaf
+nets of the lanes' phase gate 2, each a ``clkbuf_16`` driving 6 to 17
+registers spread across the lane, plus the lane gates' clock pins on
+``clknet_1_*_clk_large`` and one macro gate's clock pin at the end of its
+buffer's 702 um net. The payload-byte registers drive ``dec_data`` and
+stand behind phase gate 2, 0.69 ns after the port registers' mean. The
+phase gates also pushed the large branch's mean later, so the branch
+balance put a ``clkdlybuf4s50_1`` (0.93 ns at ss) ahead of the free branch
+where clean-5 had a ``clkdlybuf4s25_1``, and shift removal from ``rst_n``
+to the free branch's registers went from +0.036 to -0.071 ns.
+
+The flow's own final report read setup +0.418 ns at ss, on one path from a
+lane-clock register to a phase-gated one through seven ``dlygate4sd3_1``
+hold cells (hold slack at ff 0.553 ns). Clean-6's constrained check passed
+in shift, although the flow's own shift check on the placed database of
+ce9628a's parent had found 64 unconstrained endpoints (design review, row
+26); that check stands in ``make ci``.

@@ -10,28 +10,27 @@ a byte at a time. The block is built for sky130hd at 80 MHz, with ten
 
 ![Routed layout, run clean-5: cells in blue, macros in grey](runs/layout.png)
 
+Release 1.0 stands at commit 5e75fcb (run clean-5, SIGNOFF PASS, and
+SIGNOFF PASS in its release check). Release 1.1, which asks for at most
+100 mW a copy with every target of 1.0 kept, is **not released**. The port
+clock gates of the macros and the lane gates brought the block to 89.8 mW
+in run clean-6 (118.9 mW in clean-5), but that run failed on clock slew,
+port skew and shift removal, all from the lane gates' clock tree. The lane
+gates are taken out again at 7bac04a, and run clean-8 (commit 0baebae)
+is the attempt without them. The record is `runs/power_recovery.rst`.
+
 `make -j 2 signoff SIGNOFF_FLAGS="-j 8 --record"`, one command from an empty
 build in a fresh clone of commit 2cbf419 beside the project's own checkout
 (run clean-5), rebuilt the level from the RTL to GDS, judged it and ran the
 project's scripts and the whole reset sweep, in 168 minutes. Its sign-off
 run ended **SIGNOFF PASS**, with lock applied, in both modes at every
-corner, and the project's scripts passed: the scan shift simulation on the
-final netlist and its failure on a cut chain, four-state, memory latency,
-the macro count (10, none of 512x32) and the floorplan check. The record is
-`runs/signoff_fourth.rst`; `runs/signoff.csv` is that run's.
+corner, and the project's scripts passed. The table below gives its
+figures, which are release 1.0's; `runs/signoff.csv` is that run's.
 
-The release check, `signoff run --release` on the same databases at commit
-f955d82 (the commit that adds this run's `runs/signoff.csv`), ended
-**SIGNOFF PASS**. `make handoff` wrote every view from the same database and
-that sign-off run's extraction, and read each mode's SDC back in a plain
-session. The integration notes give the release run's figures.
-
-The pending list is empty: the locked `cells = 74000` is a ceiling at twice
-the first estimate, from which the size check takes its bar, and the plan
-corrects the planned size to about 52,000 cells (Size and timing). The
-locked limits also hold the outline as a goal (die area at most 5,040,000
-um2). Figures in the table come from run clean-5 at commit 2cbf419 unless
-another source is named.
+The pending list is empty. The locked limits hold the outline as a goal
+(die area at most 5,040,000 um2) and, since release 1.1, the power goal
+(at most 100 mW). Figures in the table come from run clean-5 at commit
+2cbf419 unless another source is named.
 
 ## Targets and results
 
@@ -47,6 +46,7 @@ another source is named.
 | DRC and LVS | 0 markers from the kit's deck (236 rules); LVS clean over 425,955 instances, SRAMs as black boxes | clean-5, drc and lvs |
 | Antenna rules | no violation | clean-5, antenna |
 | Static IR drop at most 3% per rail | 0.04% (0.72 mV) at 118.9 mW, grid fed over its met5 pins, macros at 5 mW each | clean-5, power and ir |
+| Power at tt on the workload, each macro at 5 mW on top of its Liberty power; at most 100 mW (release 1.1) | 118.9 mW in clean-5 (release 1.0); 89.8 mW in clean-6 (commit 393dd9f), which failed three other items | clean-5 and clean-6, power |
 | Burst cycle count at most 7,800 | 6,886 | clean-5, bench and goals |
 | Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, clean-5 |
 | No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, clean-5 |
@@ -67,12 +67,12 @@ macro is an estimate.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5427fcb, the last to change `rtl/`, declared in
-commit 6e4d048. The routed timing, the sign-off runs and the review table
-called for no RTL change: every miss above lies in the layout and its
-clock tree. From here on,
-an RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit message.
+The RTL was frozen at commit 5427fcb for release 1.0. Release 1.1 changes
+it for power, each change naming its reason from the power report of run
+clean-5: a clock gate on each macro port in the SRAM wrapper (8f0a682,
+with its enables taken ahead of `test_mode` at ce9628a), and five clock
+gates inside each lane (0b86b19, taken out again at 7bac04a after run
+clean-6).
 
 ## Layout of the repository
 
@@ -84,7 +84,7 @@ test, named in its commit message.
 | `tests/cases/` | burst, multiplier and demapper vectors made by the model, deliberately broken test inputs |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | memory latency, four-state and floorplan checks |
+| `scripts/` | memory latency, port clock gate, four-state, scan shift and floorplan checks, tree and power reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, memory map, review table, integration notes |
 | `runs/` | run table and run records |
@@ -94,8 +94,10 @@ test, named in its commit message.
 The project needs the machine's `signoff` command (version 1.6d), which is
 its sign-off: only SIGNOFF PASS counts as signed off. It also uses
 OpenROAD-flow-scripts and OpenROAD, Yosys with read_slang, Verilator 5.046,
-Icarus Verilog 13, KLayout, the sky130A PDK with its SRAM macros, and Python 3
-with NumPy.
+Icarus Verilog 13 (the four-state simulation, and the memory latency and
+port clock gate benches, whose stimulus Verilator would order ahead of a
+gated clock's edge), KLayout, the sky130A PDK with its SRAM macros, and
+Python 3 with NumPy.
 
 ## Use
 
@@ -103,12 +105,13 @@ The test command, which CI runs, is
 
     make ci
 
-It took 18 minutes from a clean clone with an empty HOME on commit 5e75fcb
-(the release commit), on an otherwise idle machine, with its five targets
-side by side (`make -j 5` inside `make ci`). It runs the model's own tests, the
+It passed from a clean clone with an empty HOME on commit ce9628a, with
+its six targets side by side (`make -j 5` inside `make ci`), and took 18
+minutes on an otherwise idle machine at the release commit 5e75fcb. It runs the model's own tests, the
 testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
-read-latency bench (and its broken copy, which must fail), the four-state
+read-latency bench (and its broken copy, which must fail), the port clock
+gate bench (and a wrapper without the gates, which must fail), the four-state
 reset simulation (and its broken copy), and the flow through placement with
 the floorplan check and `signoff run --early` on the placed database. The
 bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
@@ -118,15 +121,24 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
 |---|---|
 | `make cases` | regenerate the test vectors from the model |
 | `make bench` | the testbench under `signoff` |
-| `make latency`, `make four-state` | the memory and reset checks |
+| `make latency`, `make macro-gate`, `make four-state` | the memory, port clock gate and reset checks |
 | `make reset-sweep` | all 333 points of the reset sweep, and a broken register block, which must fail |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-gds` | scan, clock trees, global and detailed routing, extraction, three ECO rounds and GDS |
-| `make signoff` | everything above from a clean build, then `signoff run` in both modes at every corner, the tree and path-class reports, the scan shift simulation (and a cut chain, which must fail), the four-state and memory checks, the macro count, the floorplan check on the final database and the whole reset sweep |
+| `make signoff` | everything above from a clean build, then `signoff run` in both modes at every corner, the tree and path-class reports, the flow's own timing report on the last ECO round, the scan shift simulation (and a cut chain, which must fail), the four-state, memory and port clock gate checks, the macro count, the floorplan check on the final database and the whole reset sweep |
 | `make handoff` | GDS, LEF abstract, Liberty views for ss, tt and ff (one session each), netlist, SPEF of each corner from the sign-off run, and a stand-alone SDC of each mode read back in a plain session, in `build/handoff/` |
 
 ## Closed
 
+- Port clock gates on the ten macros (plan, Memories, Port clock gates),
+  reviewed with their own cases (design review, rows 23 to 26) and held by
+  `make macro-gate`, which fails on a wrapper without them. In run clean-6
+  they cut the macros' Liberty power from 30.8 to 8.0 mW.
+- ECO stage: antenna buffers only beside the pins that `check_antennas`
+  marks VIOLATED, the flow's own extraction and timing report after the
+  last round (`reports/6_final_flow.rpt`), a second detailed route when the
+  first stops on a pin without an access point (DRT-1231), and setup
+  repaired to 0.6 ns in each round.
 - Closure from an empty build: one `make signoff` at one commit (2cbf419,
   run clean-5) from an empty build in a fresh clone, SIGNOFF PASS with the
   locked outline goal, the project's scripts and the whole reset sweep
@@ -154,18 +166,30 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
 
 ## Open items
 
-- The ECO's antenna buffers go beside every pin that `check_antennas`
-  lists under a violating net, and its report lists each gate pin of such a
-  net, violating or not: in clean-5 the first round buffered 102 pins where
-  14 violated. No rule breaks, but the extra buffers cost area and a buffer
-  delay on those paths. Taking only the pins marked VIOLATED is the
-  correction for a later change.
-- No extraction of the flow follows the last ECO round; its sizing (3
-  drivers in clean-5) is judged by the sign-off run alone.
-- Margins at sign-off: shift removal +0.036 ns at ss (`rst_n` to
-  `demap.chn_write_address[2]`), hold +0.064 ns in func at ff (write data
-  into `chn_g0`), clock slew 144.4 ps against 150 at tt
-  (`edg1_pair.read_data_0[24]`).
+- Release 1.1: the power goal is met by the measurement of clean-6
+  (89.8 mW) but not yet by a run that passes every check. Clean-6 failed
+  clock slew (355.7 ps at tt on 59 pins), port skew (0.688 ns at ss) and
+  shift removal (-0.071 ns at ss), all from the lane gates' tree. Clean-8
+  (0baebae, without the lane gates, estimated at 94 to 95 mW) had not
+  finished when this was written.
+- The lane gates (0b86b19) saved about 4.5 mW. To use them again, the tree
+  stage must hang the phase gates at the lane gate's output and balance
+  the lane-clock registers against the phase-gated ones, keep the phase
+  gates' leaf nets short, and keep port registers (the payload bytes) off
+  them.
+- A clock buffer sizing step after the tree (run tree-11) saved 2.55 mW of
+  clock buffer power at the tree stage but moved port skew to 0.36 to
+  0.49 ns against 0.5; it is not in the flow.
+- In clean-6, sign-off's constrained check passed in shift on a netlist
+  whose macros the flow's own shift check (in `make ci`) had found
+  unclocked through the gate enable held at 0 by case analysis. Each was
+  run on its own database (the placed one and the routed one); the two
+  were not compared on one database.
+- Margins at sign-off of release 1.0 (clean-5): shift removal +0.036 ns
+  at ss (`rst_n` to `demap.chn_write_address[2]`), hold +0.064 ns in func
+  at ff (write data into `chn_g0`), clock slew 144.4 ps against 150 at tt
+  (`edg1_pair.read_data_0[24]`). Release 1.1 asks to keep at least +0.03,
+  +0.05 ns and 5 ps of them.
 - Four mutants of the draw over all modules and two in control logic
   survive, each argued in the design review (Testbench gaps) as showing
   nothing at the ports; the arguments rest on reading the RTL, not on proofs.
@@ -185,6 +209,25 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
 - The sign-off DRC notes that it did not check density, and LVS and DRC
   take the SRAM macros as black boxes.
 
+## Release 1.1
+
+Not released. Release 1.1 asks for at most 100 mW a copy at tt on the
+workload, with every target and margin of release 1.0 kept, from one
+`make signoff` at one commit, its release check and its hand-off views.
+What has landed for it:
+
+| Cause (clean-5, mW) | Fix | Clean-6 (mW) |
+|---|---|---|
+| Macro clock pins, 30.82 | a clock gate on each port, enabled by its chip-select request | 8.02, and 0.08 for the gates |
+| Lane enable flops, 5.98, and other flops, 3.27 | five gates inside each lane (taken out again after clean-6) | 0.26 and 4.52 |
+| Clock buffers, 13.65 | no sizing adopted; fewer toggling lane leaves | 11.05 |
+| Total 118.89 | | 89.82 |
+
+Clean-6 (`make signoff` from an empty build at 393dd9f) measured 89.8 mW
+and failed the three clock and removal items above. Clean-7, at ce9628a
+with its ECO stages at c2d9666, is described in `runs/power_recovery.rst`.
+Clean-8 started from an empty build at 0baebae.
+
 ## Release 1.0
 
 Release 1.0 of Jalap-FEC rests on run clean-5: `make signoff` from an empty
@@ -198,7 +241,7 @@ on that run's databases in the same clone at f955d82, which ended
 every goal met (die area 5,039,381 um2 against 5,040,000; burst cycles
 6,886 against 7,800), with every figure of the record within its 2%. The
 views of `make handoff` come from the same databases. Commits after f955d82
-change only documents and records, and the git tag `release-1.0` marks the
-commit that declares the release. From a clean checkout of that commit,
+change only documents and records, and commit 5e75fcb declares the
+release. From a clean checkout of that commit,
 `make signoff` and then `make handoff` rebuild it, as they did from an
 empty build at 2cbf419 in run clean-5.
