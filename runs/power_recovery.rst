@@ -159,6 +159,9 @@ clean-8    0baebae   ``make signoff`` from an empty build without the lane gates
 Clean-6
 ~~~~~~~
 
+.. image:: power_clean6.png
+   :alt: Routed layout of run clean-6, cells in blue, macros in grey
+
 Clean-6 met the power goal with 10 mW to spare and passed every check but
 two. From its sign-off run:
 
