@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/jalap_fec.toml
 
-.PHONY: all cases model-test ber bench mutants latency macro-gate four-state reset-sweep ci signoff handoff clean
+.PHONY: all cases model-test ber bench mutants latency macro-gate window-buffer four-state reset-sweep ci signoff handoff clean
 
 all: ci
 
@@ -40,6 +40,14 @@ macro-gate:
 	grep -qx 'BENCH FAIL' build/control/macro_clock_gate_bad.log
 	grep -q 'clk0 rose 1 times, request 0, test_mode 0' build/control/macro_clock_gate_bad.log
 
+# An entry on the inverted clock must show a same-cycle write early
+window-buffer:
+	scripts/window_buffer.sh
+	mkdir -p build/control
+	scripts/window_buffer.sh --bad > build/control/window_buffer_bad.log 2>&1 || true
+	grep -qx 'BENCH FAIL' build/control/window_buffer_bad.log
+	grep -q '^entry 6 reads ' build/control/window_buffer_bad.log
+
 # The copy with an unreset valid bit must leave dec_valid unknown
 four-state:
 	scripts/four_state.sh
@@ -64,7 +72,7 @@ include flow/flow.mk
 # The benches and the flow share no build folder, so they run side by side,
 # each target's output kept together
 ci:
-	$(MAKE) -j 5 --output-sync=target model-test mutants latency macro-gate four-state flow-ci
+	$(MAKE) -j 5 --output-sync=target model-test mutants latency macro-gate window-buffer four-state flow-ci
 
 # Rebuilds every stage that changed, to GDS, then the whole sign-off run and
 # the project's own checks

@@ -169,7 +169,10 @@ The surviving mutants and why no run can catch them:
   own cycle.
 - One window-buffer entry clocked on the falling edge (lane 4, entry 6)
   captures the same register outputs half a cycle early. No read of that
-  entry falls at the edge where it is written.
+  entry falls at the edge where it is written. The window buffer's own
+  bench (``make window-buffer``, in ``make ci``) reads the entry written in
+  the same cycle on every other cycle and fails on a copy with entry 6 on
+  the inverted clock (41 wrong reads of 1,965).
 - The pclk acknowledge synchronizer of the configuration source without reset
   on its second stage takes the reset first stage at the first pclk edge of
   any prst_n. The minimum prst_n is eight pclk periods, and the reset sweep
