@@ -152,8 +152,12 @@ tree-11    (trial)   Clock buffer sizing after the tree, on power-1's scan datab
 clean-6    393dd9f   ``make signoff`` from an empty build: 89.8 mW, SIGNOFF FAIL on clock
                      slew, port skew and shift removal (below).
 clean-7    ce9628a   ``make signoff`` from an empty build with the gates' enables ahead of
-                     ``test_mode``; its ECO stages ran at c2d9666 (below).
-clean-8    0baebae   ``make signoff`` from an empty build without the lane gates (below).
+                     ``test_mode``, brought to c2d9666 (ECO setup margin) before its first
+                     ECO round. Stopped in that round once clean-6 showed the lane gates'
+                     clock misses, which clean-7 shares: global route -0.82 ns, first
+                     round's extraction -0.035 ns before its repairs.
+clean-8    0baebae   ``make signoff`` from an empty build without the lane gates, stopped
+                     with the session (below).
 =========  ========  =========================================================================
 
 Clean-6
@@ -211,3 +215,25 @@ hold cells (hold slack at ff 0.553 ns). Clean-6's constrained check passed
 in shift, although the flow's own shift check on the placed database of
 ce9628a's parent had found 64 unconstrained endpoints (design review, row
 26); that check stands in ``make ci``.
+
+Clean-8
+~~~~~~~
+
+Clean-8 is clean-6 without the lane gates, with the macro clock buffers
+halfway to their gates and the ECO's setup margin of 0.6 ns. It started
+from an empty build in a fresh clone at 0baebae and was stopped with the
+session during detailed routing, so it has no sign-off run. What its
+stages reported:
+
+- Reset sweep: 333 of 333 points, and the broken register block failed.
+- Tree stage: setup +1.18 ns, hold +0.09 ns after 392 hold buffers (650 in
+  clean-5, 1,061 in power-2). The branch balance put a ``clkdlybuf4s25_1``
+  ahead of the free branch, as in clean-5. 12 of the 20 macro gates took
+  a clock buffer.
+- Global route: setup -0.13 ns on one path, with a diode net at 2.64 ns of
+  slew, which the ECO rounds repair as in clean-5 and clean-6, and 31
+  overflows (met3 19, met2 7, met4 5), where clean-5 and clean-6 had none.
+  Whether detailed routing clears them is not known.
+
+Without the lane gates its power should come to about clean-6's 89.8 mW
+plus the 4.5 mW that they saved, 94 to 95 mW, which no run has measured.

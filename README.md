@@ -16,8 +16,11 @@ SIGNOFF PASS in its release check). Release 1.1, which asks for at most
 clock gates of the macros and the lane gates brought the block to 89.8 mW
 in run clean-6 (118.9 mW in clean-5), but that run failed on clock slew,
 port skew and shift removal, all from the lane gates' clock tree. The lane
-gates are taken out again at 7bac04a, and run clean-8 (commit 0baebae)
-is the attempt without them. The record is `runs/power_recovery.rst`.
+gates are taken out again at 7bac04a. Run clean-8 (commit 0baebae), the
+attempt without them, was started from an empty build and stopped with
+the session in detailed routing, so 1.1 needs that run again from an
+empty build, then its release check and hand-off. The record is
+`runs/power_recovery.rst`.
 
 `make -j 2 signoff SIGNOFF_FLAGS="-j 8 --record"`, one command from an empty
 build in a fresh clone of commit 2cbf419 beside the project's own checkout
@@ -111,7 +114,8 @@ minutes on an otherwise idle machine at the release commit 5e75fcb. It runs the 
 testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
 read-latency bench (and its broken copy, which must fail), the port clock
-gate bench (and a wrapper without the gates, which must fail), the four-state
+gate bench (and a wrapper without the gates, which must fail), the window
+buffer bench (and an entry on the inverted clock, which must fail), the four-state
 reset simulation (and its broken copy), and the flow through placement with
 the floorplan check and `signoff run --early` on the placed database. The
 bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
@@ -121,7 +125,7 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
 |---|---|
 | `make cases` | regenerate the test vectors from the model |
 | `make bench` | the testbench under `signoff` |
-| `make latency`, `make macro-gate`, `make four-state` | the memory, port clock gate and reset checks |
+| `make latency`, `make macro-gate`, `make window-buffer`, `make four-state` | the memory, port clock gate, window buffer and reset checks |
 | `make reset-sweep` | all 333 points of the reset sweep, and a broken register block, which must fail |
 | `make flow-place` | synthesis, floorplan, power grid and placement |
 | `make flow-gds` | scan, clock trees, global and detailed routing, extraction, three ECO rounds and GDS |
@@ -170,8 +174,9 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
   (89.8 mW) but not yet by a run that passes every check. Clean-6 failed
   clock slew (355.7 ps at tt on 59 pins), port skew (0.688 ns at ss) and
   shift removal (-0.071 ns at ss), all from the lane gates' tree. Clean-8
-  (0baebae, without the lane gates, estimated at 94 to 95 mW) had not
-  finished when this was written.
+  (0baebae, without the lane gates, estimated at 94 to 95 mW) was stopped
+  in detailed routing with the session; its tree stage read +1.18 ns of
+  setup and +0.09 ns of hold.
 - The lane gates (0b86b19) saved about 4.5 mW. To use them again, the tree
   stage must hang the phase gates at the lane gate's output and balance
   the lane-clock registers against the phase-gated ones, keep the phase
@@ -224,9 +229,13 @@ What has landed for it:
 | Total 118.89 | | 89.82 |
 
 Clean-6 (`make signoff` from an empty build at 393dd9f) measured 89.8 mW
-and failed the three clock and removal items above. Clean-7, at ce9628a
-with its ECO stages at c2d9666, is described in `runs/power_recovery.rst`.
-Clean-8 started from an empty build at 0baebae.
+and failed the three clock and removal items above. Clean-7 (ce9628a) was
+stopped in its first ECO round, since it shared the lane gates. Clean-8
+(0baebae, without them) was stopped in detailed routing with the session.
+To release 1.1: `make -j 2 signoff SIGNOFF_FLAGS="-j 8 --record"` from an
+empty build in a fresh clone of the landed commit, then
+`signoff run signoff/jalap_fec.toml --release` on its databases and
+`make handoff`.
 
 ## Release 1.0
 
