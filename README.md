@@ -18,8 +18,9 @@ in run clean-6 (118.9 mW in clean-5), but that run failed on clock slew,
 port skew and shift removal, all from the lane gates' clock tree. The lane
 gates are taken out again at 7bac04a. Run clean-8 (commit 0baebae), the
 attempt without them, was started from an empty build and stopped with
-the session in detailed routing, so 1.1 needs that run again from an
-empty build, then its release check and hand-off. The record is
+the session in detailed routing. Release 1.1 needs `make signoff` from an
+empty build at the latest commit, whose flow and RTL are clean-8's, then
+its release check and hand-off. The record is
 `runs/power_recovery.rst`.
 
 `make -j 2 signoff SIGNOFF_FLAGS="-j 8 --record"`, one command from an empty
