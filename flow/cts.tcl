@@ -189,6 +189,95 @@ foreach name $trunk_buffers {
 }
 puts "cts: trunk buffers removed: $trunk_buffers"
 
+# LEAF BUFFERS
+# The tree builder left some leaf buffers at their branch point, far from
+# the registers that they drive: two leaves of the demapper's fourth gate
+# copy stood 600 um from their registers in run clean-8, which gave 390 ps
+# of clock slew at tt. Such a buffer moves to the median of its registers,
+# so that the long wire lies ahead of it. A register then left far from
+# its leaf joins the nearest leaf fed from the same net, and the leaves
+# that changed are placed again.
+proc clock_buffer {inst} {
+    return [string match *__clkbuf_* [[$inst getMaster] getName]]
+}
+
+proc leaf_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[clock_buffer $inst] || [$inst findITerm GCLK] ne "NULL"} { return {} }
+        if {[[$inst getMaster] isSequential]} { lappend registers $iterm }
+    }
+    return $registers
+}
+
+proc median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc place_leaf {buffer reach} {
+    set registers [leaf_registers [[$buffer findITerm X] getNet]]
+    if {![llength $registers]} { return 0 }
+    set x [median [lmap iterm $registers {lindex [centre [[$iterm getInst] getBBox]] 0}]]
+    set y [median [lmap iterm $registers {lindex [centre [[$iterm getInst] getBBox]] 1}]]
+    lassign [centre [$buffer getBBox]] bx by
+    if {abs($x - $bx) + abs($y - $by) <= $reach} { return 0 }
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    return 1
+}
+
+set leaf_reach [ord::microns_to_dbu 100]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[clock_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"
+        && [llength [leaf_registers [[$inst findITerm X] getNet]]]} {
+        lappend leaves $inst
+    }
+}
+set moved {}
+foreach buffer $leaves {
+    if {[place_leaf $buffer $leaf_reach]} { lappend moved $buffer }
+}
+set regrouped 0
+set changed {}
+foreach buffer $moved {
+    set input [[$buffer findITerm A] getNet]
+    set siblings {}
+    foreach iterm [$input getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $buffer && [lsearch -exact $leaves $inst] >= 0} { lappend siblings $inst }
+    }
+    lassign [centre [$buffer getBBox]] bx by
+    foreach iterm [leaf_registers [[$buffer findITerm X] getNet]] {
+        lassign [centre [[$iterm getInst] getBBox]] rx ry
+        set own [expr {abs($rx - $bx) + abs($ry - $by)}]
+        if {$own <= 1.5 * $leaf_reach} continue
+        set best ""
+        foreach sibling $siblings {
+            lassign [centre [$sibling getBBox]] sx sy
+            set distance [expr {abs($rx - $sx) + abs($ry - $sy)}]
+            if {$distance < $own - $leaf_reach && ($best eq "" || $distance < [lindex $best 1])} {
+                set best [list $sibling $distance]
+            }
+        }
+        if {$best ne ""} {
+            $iterm disconnect
+            $iterm connect [[[lindex $best 0] findITerm X] getNet]
+            lappend changed [lindex $best 0]
+            incr regrouped
+        }
+    }
+}
+foreach buffer [concat $moved $changed] {
+    place_leaf $buffer [expr {$leaf_reach / 4}]
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+puts "cts: [llength $moved] of [llength $leaves] leaf buffers moved to their registers, $regrouped registers regrouped"
+
 # A leaf net qualifies when no clock gate lies between it and the macro
 # gate's own clock root
 proc ungated_root {net} {

@@ -22,6 +22,18 @@ read_spef -corner fast $build_dir/$eco_in.fast.spef
 # Shift paths are judged too, so the test ports stay free
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# SHIFT RESET RELEASE
+# In shift the reset pins reach the registers through the synchronizers'
+# test bypass, and their release is timed against the clocks from the mean
+# register arrival. Func cuts hold from these pins, so the shift mode's
+# minimum input delays stand in here for the hold repair. In run clean-8
+# removal at ss missed by 0.28 ns at a demapper register whose clock came
+# 0.44 ns after the mean, and no stage had seen it.
+foreach {port clock} {rst_n clk prst_n pclk} {
+    unset_path_exceptions -hold -from [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports $port]
+}
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -500,8 +512,14 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
         incr port_delays
     }
     # A late port register moves to the net ahead of its leaf buffer, where
-    # that net drives fewer than four buffers
+    # that net drives fewer than four buffers. Where it drives more, the
+    # register takes a buffer of its own from the net one level further up,
+    # since a register on such a net sees a trunk's slew. In run clean-8
+    # the reset synchronizer stood 0.84 ns late at ss, on a leaf 1.2 mm from
+    # the buffer ahead of it. A buffer that makes it early gets its delay
+    # cell in the next round.
     set port_moves 0
+    set port_taps 0
     set moved_nets {}
     dict for {name register} $port_late {
         lassign $register cell mean
@@ -519,7 +537,26 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
             if {[string match *__clkbuf_* [[[$load getInst] getMaster] getName]]} {incr buffers}
         }
         if {$buffers >= 4} {
-            puts "eco: $name left where it is, the net ahead of its leaf buffer drives $buffers buffers"
+            set trunk [$upstream getFirstOutput]
+            if {$trunk eq "NULL" || ![string match *__clkbuf_* [[[$trunk getInst] getMaster] getName]]} {
+                puts "eco: $name left where it is, the net ahead of its leaf buffer drives $buffers buffers"
+                continue
+            }
+            set source [[[$trunk getInst] findITerm A] getNet]
+            set arrival_before [sta::pin_property $pin arrival_max_rise]
+            set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] eco_port_tap_$port_taps]
+            set tap_net [odb::dbNet_create $block eco_port_tap_net_$port_taps]
+            $tap_net setSigType CLOCK
+            [$tap findITerm A] connect $source
+            [$tap findITerm X] connect $tap_net
+            lappend moved_nets [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $tap_net
+            $tap setLocation {*}[$inst getLocation]
+            $tap setPlacementStatus PLACED
+            puts [format "eco: %s clock from a buffer of its own on net %s, %.3f ns before against the mean %.3f" \
+                $name [$source getName] $arrival_before $mean]
+            incr port_taps
             continue
         }
         set arrival_before [sta::pin_property $pin arrival_max_rise]
@@ -530,7 +567,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
             [sta::pin_property $pin arrival_max_rise] $mean [$upstream getName]]
         incr port_moves
     }
-    puts "eco: $leaf_buffers leaf buffers for trunk registers, $port_delays port register delay cells, $port_moves port registers moved up their tree"
+    puts "eco: $leaf_buffers leaf buffers for trunk registers, $port_delays port register delay cells, $port_moves port registers moved up their tree, $port_taps given a buffer of their own"
 
 
     # HOLD BY EXTRACTION

@@ -3,18 +3,20 @@ set_thread_count 4
 
 # FINAL REPORT
 # The last ECO round's database with its own extraction at each corner, in
-# func mode as sign-off judges it, so that the flow's last figures can be
+# one mode as sign-off judges it, so that the flow's last figures can be
 # set beside the sign-off run's
+set sdc_mode [expr {[info exists env(SDC_MODE)] ? $env(SDC_MODE) : "func"}]
+set report [expr {$sdc_mode eq "func" ? "6_final_flow.rpt" : "6_final_flow_$sdc_mode.rpt"}]
 source flow/corners.tcl
 read_db $build_dir/6_final.odb
 source flow/parasitics.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$sdc_mode.sdc
 read_spef -corner slow $build_dir/6_final.slow.spef
 read_spef -corner fast $build_dir/6_final.fast.spef
 
-utl::redirectFileBegin $build_dir/reports/6_final_flow.rpt
-puts "final: 6_final.odb with 6_final.slow.spef and 6_final.fast.spef, func mode"
+utl::redirectFileBegin $build_dir/reports/$report
+puts "final: 6_final.odb with 6_final.slow.spef and 6_final.fast.spef, $sdc_mode mode"
 foreach corner {slow fast} {
     foreach delay {max min} {
         puts "final: $corner $delay"

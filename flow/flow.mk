@@ -155,6 +155,8 @@ flow-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png $(FLOW_BUILD)/
 $(FLOW_BUILD)/reports/6_final_flow.rpt: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef \
                                         $(FLOW_BUILD)/6_final.fast.spef flow/final_report.tcl $(STAGE_COMMON)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_final_report.log flow/final_report.tcl
+	SDC_MODE=shift $(OPENROAD) -log $(FLOW_BUILD)/logs/6_final_report_shift.log flow/final_report.tcl
+	grep -q '^final: end of report' $(FLOW_BUILD)/reports/6_final_flow_shift.rpt
 	grep -q '^final: end of report' $@
 
 # Levels and delay per level of the tree at ss, by branch
