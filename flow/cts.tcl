@@ -191,12 +191,14 @@ puts "cts: trunk buffers removed: $trunk_buffers"
 
 # LEAF BUFFERS
 # The tree builder left some leaf buffers at their branch point, far from
-# the registers that they drive: two leaves of the demapper's fourth gate
-# copy stood 600 um from their registers in run clean-8, which gave 390 ps
-# of clock slew at tt. Such a buffer moves to the median of its registers,
-# so that the long wire lies ahead of it. A register then left far from
-# its leaf joins the nearest leaf fed from the same net, and the leaves
-# that changed are placed again.
+# the registers that they drive, and some leaves spread over 600 um. In run
+# clean-8 two leaves of the demapper's fourth gate copy stood 450 um from
+# their registers, and a lane leaf reached three registers up to 430 um
+# away, which gave 390 and 165 ps of clock slew at tt. A leaf buffer more
+# than 100 um from the median of its registers moves to that median. A
+# register still more than 150 um from its leaf then joins the nearest
+# leaf of the same tree (below the same clock gate or branch root), and
+# the leaves that changed are placed again.
 proc clock_buffer {inst} {
     return [string match *__clkbuf_* [[$inst getMaster] getName]]
 }
@@ -212,9 +214,24 @@ proc leaf_registers {net} {
     return $registers
 }
 
+# The clock gate, branch root or port above a leaf
+proc tree_root {buffer} {
+    while {[clock_buffer $buffer] && ![string match clk_*_root [$buffer getName]]} {
+        set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set buffer [$driver getInst]
+    }
+    return [$buffer getName]
+}
+
 proc median {values} {
     set sorted [lsort -integer $values]
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc distance {inst x y} {
+    lassign [centre [$inst getBBox]] ix iy
+    return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
 proc place_leaf {buffer reach} {
@@ -222,14 +239,22 @@ proc place_leaf {buffer reach} {
     if {![llength $registers]} { return 0 }
     set x [median [lmap iterm $registers {lindex [centre [[$iterm getInst] getBBox]] 0}]]
     set y [median [lmap iterm $registers {lindex [centre [[$iterm getInst] getBBox]] 1}]]
-    lassign [centre [$buffer getBBox]] bx by
-    if {abs($x - $bx) + abs($y - $by) <= $reach} { return 0 }
+    if {[distance $buffer $x $y] <= $reach} { return 0 }
     $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
     $buffer setPlacementStatus PLACED
+    # The builder's dummy loads stand beside their buffer and go with it
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && ![[$load getMaster] isSequential]} {
+            $load setLocation {*}[$buffer getLocation]
+            $load setPlacementStatus PLACED
+        }
+    }
     return 1
 }
 
 set leaf_reach [ord::microns_to_dbu 100]
+set register_reach [ord::microns_to_dbu 150]
 set leaves {}
 foreach inst [$block getInsts] {
     if {[clock_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"
@@ -237,46 +262,52 @@ foreach inst [$block getInsts] {
         lappend leaves $inst
     }
 }
-set moved {}
+set moved 0
 foreach buffer $leaves {
-    if {[place_leaf $buffer $leaf_reach]} { lappend moved $buffer }
+    incr moved [place_leaf $buffer $leaf_reach]
+}
+
+set trees {}
+foreach buffer $leaves {
+    dict lappend trees [tree_root $buffer] $buffer
 }
 set regrouped 0
 set changed {}
-foreach buffer $moved {
-    set input [[$buffer findITerm A] getNet]
-    set siblings {}
-    foreach iterm [$input getITerms] {
-        set inst [$iterm getInst]
-        if {$inst ne $buffer && [lsearch -exact $leaves $inst] >= 0} { lappend siblings $inst }
-    }
+foreach buffer $leaves {
+    set siblings [lsearch -all -inline -exact -not [dict get $trees [tree_root $buffer]] $buffer]
     lassign [centre [$buffer getBBox]] bx by
     foreach iterm [leaf_registers [[$buffer findITerm X] getNet]] {
         lassign [centre [[$iterm getInst] getBBox]] rx ry
         set own [expr {abs($rx - $bx) + abs($ry - $by)}]
-        if {$own <= 1.5 * $leaf_reach} continue
+        if {$own <= $register_reach} continue
         set best ""
         foreach sibling $siblings {
-            lassign [centre [$sibling getBBox]] sx sy
-            set distance [expr {abs($rx - $sx) + abs($ry - $sy)}]
-            if {$distance < $own - $leaf_reach && ($best eq "" || $distance < [lindex $best 1])} {
-                set best [list $sibling $distance]
+            set reach [distance $sibling $rx $ry]
+            if {$reach < $own - $leaf_reach && ($best eq "" || $reach < [lindex $best 1])} {
+                set best [list $sibling $reach]
             }
         }
         if {$best ne ""} {
             $iterm disconnect
             $iterm connect [[[lindex $best 0] findITerm X] getNet]
-            lappend changed [lindex $best 0]
+            lappend changed $buffer [lindex $best 0]
             incr regrouped
         }
     }
 }
-foreach buffer [concat $moved $changed] {
+foreach buffer [lsort -unique $changed] {
     place_leaf $buffer [expr {$leaf_reach / 4}]
+}
+set far 0
+foreach buffer $leaves {
+    lassign [centre [$buffer getBBox]] bx by
+    foreach iterm [leaf_registers [[$buffer findITerm X] getNet]] {
+        if {[distance [$iterm getInst] $bx $by] > $register_reach} { incr far }
+    }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-puts "cts: [llength $moved] of [llength $leaves] leaf buffers moved to their registers, $regrouped registers regrouped"
+puts "cts: $moved of [llength $leaves] leaf buffers moved to their registers, $regrouped registers regrouped, $far registers left over 150 um from their leaf"
 
 # A leaf net qualifies when no clock gate lies between it and the macro
 # gate's own clock root

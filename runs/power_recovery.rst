@@ -221,19 +221,70 @@ Clean-8
 
 Clean-8 is clean-6 without the lane gates, with the macro clock buffers
 halfway to their gates and the ECO's setup margin of 0.6 ns. It started
-from an empty build in a fresh clone at 0baebae and was stopped with the
-session during detailed routing, so it has no sign-off run. What its
-stages reported:
+from an empty build in a fresh clone at 0baebae and was stopped with a
+session during detailed routing. The next session resumed it in the same
+clone from its global-route database (``make flow-signoff``, which redid
+detailed routing, the ECO rounds and the sign-off run). Run clean-9, a
+``make signoff`` from an empty build at 9fa9727 (the same flow and RTL),
+reproduced clean-8's stage figures to the last digit through its third
+ECO round and was stopped in its sign-off run once clean-8 had failed.
 
 - Reset sweep: 333 of 333 points, and the broken register block failed.
 - Tree stage: setup +1.18 ns, hold +0.09 ns after 392 hold buffers (650 in
   clean-5, 1,061 in power-2). The branch balance put a ``clkdlybuf4s25_1``
   ahead of the free branch, as in clean-5. 12 of the 20 macro gates took
   a clock buffer.
-- Global route: setup -0.13 ns on one path, with a diode net at 2.64 ns of
-  slew, which the ECO rounds repair as in clean-5 and clean-6, and 31
-  overflows (met3 19, met2 7, met4 5), where clean-5 and clean-6 had none.
-  Whether detailed routing clears them is not known.
+- Global route: 31 overflows (met3 19, met2 7, met4 5). Detailed routing
+  cleared them and ended with no violation.
+- ECO: extracted setup +0.624 ns and hold +0.063 ns at the start of the
+  second round, +0.625 and +0.062 ns at the start of the third.
 
-Without the lane gates its power should come to about clean-6's 89.8 mW
-plus the 4.5 mW that they saved, 94 to 95 mW, which no run has measured.
+Its sign-off run measured 96.9 mW and failed three items:
+
+::
+
+    FAIL  slack        45 of 48 items passed
+          fail removal/shift/ss_100C_1v60: -0.27583 ns (at least 0), rst_n to
+               demap.chn_write_address[4]$_DFFE_PN0P_/RESET_B; 10 of 794 endpoints miss
+    FAIL  clocks       12 of 16 items passed
+          fail port_skew/func/ss_100C_1v60/clk: 0.84237 ns (at most 0.5),
+               clk_reset.first_stage$_DFF_PN0_/CLK at 4.635, mean 3.792; 3 of 191 port registers over
+          fail slew/func/tt_025C_1v80: 390.43 ps (at most 150),
+               demap.chn_write_address[4]$_DFFE_PN0P_/CLK; 30 of 9676 pins over
+
+Each comes from a part of the tree that no stage of the flow judged:
+
+- Clock slew. Two leaf buffers of the demapper's fourth gate copy stood
+  at their branch point, about 450 um west of their 20 registers, the
+  demapper's channel-memory write registers. The tree builder leaves such a buffer
+  where its level of the tree put it. The tree stage now moves a leaf
+  buffer that stands more than 100 um from the median of its registers to
+  that median, and a register that is then still over 150 um from its
+  leaf joins the nearest leaf fed from the same net. On clean-8's scan
+  database this moved 11 of 845 leaves and regrouped 7 registers, with
+  the tree stage's slacks unchanged (+1.16 and +0.10 ns).
+- Port skew. The reset synchronizer of clk, a port register through
+  ``rst_n``, sits beside the clock pin on a leaf whose buffer is fed over
+  1.2 mm from a level-4 buffer that drives nine others. The ECO moves a
+  late port register to the net ahead of its leaf only where that net
+  drives fewer than four buffers, so it left this one. Such a register
+  now takes a ``clkbuf_8`` of its own from the net one level further up,
+  and a register that this makes early gets its delay cell in the next
+  round.
+- Shift removal. In shift, ``rst_n`` reaches the registers through the
+  synchronizer's test bypass, a ``mux2_8`` that drives 13 reset pins at
+  0.69 ns of slew at ss (0.94 ns of removal time). The failing registers
+  are clocked 0.44 ns after the register that the input delay counts
+  from.
+  Func cuts hold from the reset pins, and the flow's repairs ran in func
+  with the test ports free, so no stage saw this check. The ECO now adds
+  the shift mode's minimum input delays on the reset pins before its hold
+  repair, and the flow's final report is also written in shift
+  (``reports/6_final_flow_shift.rpt``). A probe on clean-8's final
+  database with the flow's own extraction read -0.276 ns, as sign-off
+  did, and 20 hold cells raised it to +0.75 ns at ss.
+
+Power and the other figures of clean-8's sign-off run: setup +0.625 ns at
+ss, func hold +0.062 ns at ff, mean clk insertion 3.79 ns at ss, IR drop
+0.032%, DRC, LVS, antenna and routing clean, mutants 90% of all and 95%
+in control. The groups are in the table at the top of this record.

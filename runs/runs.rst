@@ -41,7 +41,8 @@ power-2     0b86b19   tree stage, lane gates              +0.71     0.00  +0.09 
 power-3     72391df   tree stage, macro clock buffers     +0.71     0.00  +0.09     n/a       n/a    n/a
 clean-6     393dd9f   make signoff, SIGNOFF FAIL          +0.42     0.00  +0.07     0         0      2,507,515 (51%)
 clean-7     ce9628a   first ECO round, stopped            -0.04     n/a   +0.07     n/a       n/a    n/a
-clean-8     0baebae   global route, then stopped          -0.13     -0.1  0.00      31        n/a    2,505,992 (51%)
+clean-8     0baebae   resumed from grt, SIGNOFF FAIL      +0.62     0.00  +0.06     31        0      2,509,900 (51%)
+clean-9     9fa9727   make signoff, stopped in sign-off   +0.62     0.00  +0.06     31        0      2,509,900 (51%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
