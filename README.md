@@ -12,16 +12,15 @@ a byte at a time. The block is built for sky130hd at 80 MHz, with ten
 
 Release 1.0 stands at commit 5e75fcb (run clean-5, SIGNOFF PASS, and
 SIGNOFF PASS in its release check). Release 1.1, which asks for at most
-100 mW a copy with every target of 1.0 kept, is **not released**. The port
-clock gates of the macros and the lane gates brought the block to 89.8 mW
-in run clean-6 (118.9 mW in clean-5), but that run failed on clock slew,
-port skew and shift removal, all from the lane gates' clock tree. The lane
-gates are taken out again at 7bac04a. Run clean-8 (commit 0baebae), the
-attempt without them, was started from an empty build and stopped with
-the session in detailed routing. Release 1.1 needs `make signoff` from an
-empty build at the latest commit, whose flow and RTL are clean-8's, then
-its release check and hand-off. The record is
-`runs/power_recovery.rst`.
+100 mW a copy with every target of 1.0 kept, is **not released**. Run
+clean-8 (commit 0baebae, the macro port clock gates without the lane
+gates) measured 96.9 mW with setup +0.625 ns at ss and func hold
++0.062 ns, but failed shift removal (-0.276 ns at ss), port skew
+(0.842 ns at ss) and clock slew (390 ps at tt), each from a part of the
+clock tree or the reset path that no stage of the flow judged. The fixes
+are in the tree stage and the ECO at 97d0093 and e882430. Release 1.1
+needs `make signoff` from an empty build at e882430 or later, then its
+release check and hand-off. The record is `runs/power_recovery.rst`.
 
 `make -j 2 signoff SIGNOFF_FLAGS="-j 8 --record"`, one command from an empty
 build in a fresh clone of commit 2cbf419 beside the project's own checkout
@@ -50,7 +49,7 @@ The pending list is empty. The locked limits hold the outline as a goal
 | DRC and LVS | 0 markers from the kit's deck (236 rules); LVS clean over 425,955 instances, SRAMs as black boxes | clean-5, drc and lvs |
 | Antenna rules | no violation | clean-5, antenna |
 | Static IR drop at most 3% per rail | 0.04% (0.72 mV) at 118.9 mW, grid fed over its met5 pins, macros at 5 mW each | clean-5, power and ir |
-| Power at tt on the workload, each macro at 5 mW on top of its Liberty power; at most 100 mW (release 1.1) | 118.9 mW in clean-5 (release 1.0); 89.8 mW in clean-6 (commit 393dd9f), which failed three other items | clean-5 and clean-6, power |
+| Power at tt on the workload, each macro at 5 mW on top of its Liberty power; at most 100 mW (release 1.1) | 118.9 mW in clean-5 (release 1.0); 89.8 mW in clean-6 (commit 393dd9f) and 96.9 mW in clean-8 (0baebae), each of which failed three other items | clean-5, clean-6 and clean-8, power |
 | Burst cycle count at most 7,800 | 6,886 | clean-5, bench and goals |
 | Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, clean-5 |
 | No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, clean-5 |
@@ -172,13 +171,16 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
 
 ## Open items
 
-- Release 1.1: the power goal is met by the measurement of clean-6
-  (89.8 mW) but not yet by a run that passes every check. Clean-6 failed
-  clock slew (355.7 ps at tt on 59 pins), port skew (0.688 ns at ss) and
-  shift removal (-0.071 ns at ss), all from the lane gates' tree. Clean-8
-  (0baebae, without the lane gates, estimated at 94 to 95 mW) was stopped
-  in detailed routing with the session; its tree stage read +1.18 ns of
-  setup and +0.09 ns of hold.
+- Release 1.1: the power goal is met by the measurements of clean-6
+  (89.8 mW, with the lane gates) and clean-8 (96.9 mW, without them), but
+  not yet by a run that passes every check. Clean-8 failed shift removal
+  (-0.276 ns at ss, from `rst_n` through the synchronizer's test bypass),
+  port skew (0.842 ns at ss, the clk reset synchronizer on a leaf 1.2 mm
+  from the buffer ahead of it) and clock slew (390 ps at tt, on leaves far
+  from their registers). The tree stage now moves such leaves and
+  regroups far registers, and the ECO taps late port registers higher up
+  and repairs the shift reset release; these have not yet been through a
+  sign-off run.
 - The lane gates (0b86b19) saved about 4.5 mW. To use them again, the tree
   stage must hang the phase gates at the lane gate's output and balance
   the lane-clock registers against the phase-gated ones, keep the phase
@@ -233,8 +235,9 @@ What has landed for it:
 Clean-6 (`make signoff` from an empty build at 393dd9f) measured 89.8 mW
 and failed the three clock and removal items above. Clean-7 (ce9628a) was
 stopped in its first ECO round, since it shared the lane gates. Clean-8
-(0baebae, without them) was stopped in detailed routing with the session.
-To release 1.1: `make -j 2 signoff SIGNOFF_FLAGS="-j 8 --record"` from an
+(0baebae, without them) measured 96.9 mW and failed shift removal, port
+skew and clock slew; clean-9 (9fa9727, the same flow) was stopped once
+clean-8 had failed. To release 1.1: `make -j 2 signoff SIGNOFF_FLAGS="-j 8 --record"` from an
 empty build in a fresh clone of the landed commit, then
 `signoff run signoff/jalap_fec.toml --release` on its databases and
 `make handoff`.
