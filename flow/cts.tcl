@@ -298,6 +298,43 @@ foreach buffer $leaves {
 foreach buffer [lsort -unique $changed] {
     place_leaf $buffer [expr {$leaf_reach / 4}]
 }
+# Registers still over 150 um from their leaf, with no nearer leaf of the
+# same tree, get a leaf buffer of their own for each side of the leaf that
+# they lie on: the leaf buffer's size, fed from its input, at their median.
+# On clean-8's scan database 28 registers were left so, up to 333 um from
+# their leaf.
+set split 0
+foreach buffer $leaves {
+    set input [$buffer findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    lassign [centre [$buffer getBBox]] bx by
+    set sides {}
+    foreach iterm [leaf_registers [[$buffer findITerm X] getNet]] {
+        lassign [centre [[$iterm getInst] getBBox]] rx ry
+        if {abs($rx - $bx) + abs($ry - $by) <= $register_reach} continue
+        if {abs($rx - $bx) >= abs($ry - $by)} {
+            set side [expr {$rx > $bx ? "east" : "west"}]
+        } else {
+            set side [expr {$ry > $by ? "north" : "south"}]
+        }
+        dict lappend sides $side $iterm
+    }
+    dict for {side registers} $sides {
+        set name cts_leaf_split_$split
+        set new [odb::dbInst_create $block [$buffer getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$new findITerm A] connect [$input getNet]
+        [$new findITerm X] connect $net
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_leaf $new 0
+        lappend leaves $new
+        incr split
+    }
+}
 set far 0
 foreach buffer $leaves {
     lassign [centre [$buffer getBBox]] bx by
@@ -307,7 +344,7 @@ foreach buffer $leaves {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-puts "cts: $moved of [llength $leaves] leaf buffers moved to their registers, $regrouped registers regrouped, $far registers left over 150 um from their leaf"
+puts "cts: $moved of [llength $leaves] leaf buffers moved to their registers, $regrouped registers regrouped, $split leaf buffers added for registers on a far side, $far registers left over 150 um from their leaf"
 
 # A leaf net qualifies when no clock gate lies between it and the macro
 # gate's own clock root
