@@ -448,6 +448,66 @@ foreach clock_port {pclk} {
     puts "cts: $clock_port drives [llength $loads] tree roots through a buffer at $location um"
 }
 
+# A leaf net whose slowest register clock pin is estimated at more than
+# 0.19 ns of slew at ss is cut in two across the longer side of its
+# registers' box, the far half on a new buffer of the leaf buffer's size
+# fed from its input, and each buffer stands at its half's median. In run
+# clean-12 a window-buffer entry leaf of lane 7, 16 registers over
+# 240 x 110 um on one clkbuf_16, was estimated here at 240 ps at ss
+# (161 ps at tt) and signed off at 163.75 ps at tt, over the limit of
+# 150 ps. 0.19 ns at ss is about 0.127 ns at tt on these nets.
+set slew_limit 0.19
+set slew_split 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    sta::find_delays
+    set over {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+        if {[get_property $pin slew_max_rise] <= $slew_limit} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {[clock_buffer $buffer] && [[$buffer findITerm A] getNet] ne "NULL"
+            && [llength [leaf_registers $net]] > 1} {
+            dict set over [$buffer getName] $buffer
+        }
+    }
+    if {![dict size $over]} break
+    dict for {name buffer} $over {
+        set registers [leaf_registers [[$buffer findITerm X] getNet]]
+        set xs [lmap iterm $registers {lindex [centre [[$iterm getInst] getBBox]] 0}]
+        set ys [lmap iterm $registers {lindex [centre [[$iterm getInst] getBBox]] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index 0 [lmap iterm $registers {
+            list [lindex [centre [[$iterm getInst] getBBox]] $axis] $iterm
+        }]]
+        set half [expr {[llength $sorted] / 2}]
+        set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+        set high [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+        # The buffer keeps the half on its own side
+        set own [lindex [centre [$buffer getBBox]] $axis]
+        set middle [lindex [lindex $sorted $half] 0]
+        set far_half [expr {$own < $middle ? $high : $low}]
+        set new_name cts_leaf_slew_$slew_split
+        set new [odb::dbInst_create $block [$buffer getMaster] $new_name]
+        set net [odb::dbNet_create $block ${new_name}_net]
+        $net setSigType CLOCK
+        [$new findITerm A] connect [[$buffer findITerm A] getNet]
+        [$new findITerm X] connect $net
+        foreach iterm $far_half {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        place_leaf $new 0
+        place_leaf $buffer 0
+        lappend leaves $new
+        incr slew_split
+    }
+    puts "cts: leaf slew pass $pass, [dict size $over] leaves over [expr {$slew_limit * 1000}] ps at ss cut in two"
+}
+
 # BRANCH BALANCE
 # Delay cells go ahead of an earlier branch's root, one at a time, until
 # its mean register arrival at the slow corner is within 0.1 ns of the
