@@ -285,20 +285,42 @@ foreach path [find_timing_paths -to $port_outputs -group_path_count 100000 -endp
         dict set port_registers [get_full_name $cell] $cell
     }
 }
+# Each register's clock arrival is measured as sign-off measures port
+# skew: midway between its early and late latency at the slow corner, by
+# the procedures of the sign-off installation that the SDC sources, and
+# against the mean over all registers of its clock. In run clean-13 the
+# late arrival against the port registers' own mean put
+# core/edge_write_data_1[2] 0.384 ns late at ss, inside this stage's
+# window, where sign-off read 0.521 ns against the limit of 0.5 ns.
+proc register_latency {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+    return [expr {[dict get $found $clock slow] * 1e9}]
+}
+set clock_means {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sum 0.0
+    dict for {pin corners} $pins {
+        set sum [expr {$sum + [dict get $corners slow]}]
+    }
+    dict set clock_means $clock [expr {$sum / [dict size $pins] * 1e9}]
+}
 proc clock_arrivals {registers} {
     set arrivals {}
     dict for {name cell} $registers {
         set pin [get_pins -of_objects $cell -filter "is_clock"]
         if {[llength $pin] != 1} continue
         set clock [get_full_name [lindex [get_property $pin clocks] 0]]
-        dict set arrivals $clock $name [sta::pin_property $pin arrival_max_rise]
+        dict set arrivals $clock $name [register_latency $pin]
     }
     return $arrivals
 }
 set port_early {}
 set port_late {}
 dict for {clock arrivals} [clock_arrivals $port_registers] {
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set mean [dict get $clock_means $clock]
     dict for {name arrival} $arrivals {
         if {$arrival < $mean - 0.4} {
             dict set port_early $name [list [dict get $port_registers $name] $mean]
@@ -306,7 +328,8 @@ dict for {clock arrivals} [clock_arrivals $port_registers] {
             dict set port_late $name [list [dict get $port_registers $name] $mean]
         }
     }
-    puts [format "eco: %d port registers on %s, mean clock arrival %.3f ns at the slow corner" [dict size $arrivals] $clock $mean]
+    puts [format "eco: %d port registers on %s, mean register clock arrival %.3f ns at the slow corner, port registers %.3f to %.3f" \
+        [dict size $arrivals] $clock $mean [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 }
 puts "eco: [dict size $trunk_sinks] trunk nets with registers, port registers early: [dict keys $port_early], late: [dict keys $port_late]"
 
@@ -493,7 +516,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
         set inst [sta::sta_to_db_inst $cell]
         set pin [get_pins -of_objects $cell -filter "is_clock"]
         set location [list [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]]
-        set arrival_before [sta::pin_property $pin arrival_max_rise]
+        set arrival_before [register_latency $pin]
         insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
             -buffer_name eco_port_delay_$port_delays -net_name eco_port_delay_net_$port_delays
         [[$inst findITerm [get_property $pin lib_pin_name]] getNet] setSigType CLOCK
@@ -501,14 +524,14 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
         set best ""
         foreach master $delay_cells {
             replace_cell $delay_cell $master
-            set error [expr {abs([sta::pin_property $pin arrival_max_rise] - $mean)}]
+            set error [expr {abs([register_latency $pin] - $mean)}]
             if {$best eq "" || $error < [lindex $best 1]} {
                 set best [list $master $error]
             }
         }
         replace_cell $delay_cell [lindex $best 0]
         puts [format "eco: %s clock %.3f -> %.3f ns against the mean %.3f, by %s" $name $arrival_before \
-            [sta::pin_property $pin arrival_max_rise] $mean [lindex $best 0]]
+            [register_latency $pin] $mean [lindex $best 0]]
         incr port_delays
     }
     # A late port register moves to the net ahead of its leaf buffer, where
@@ -543,7 +566,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
                 continue
             }
             set source [[[$trunk getInst] findITerm A] getNet]
-            set arrival_before [sta::pin_property $pin arrival_max_rise]
+            set arrival_before [register_latency $pin]
             set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] eco_port_tap_$port_taps]
             set tap_net [odb::dbNet_create $block eco_port_tap_net_$port_taps]
             $tap_net setSigType CLOCK
@@ -559,12 +582,12 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $electrical_before >
             incr port_taps
             continue
         }
-        set arrival_before [sta::pin_property $pin arrival_max_rise]
+        set arrival_before [register_latency $pin]
         lappend moved_nets [$iterm getNet] $upstream
         $iterm disconnect
         $iterm connect $upstream
         puts [format "eco: %s clock %.3f -> %.3f ns against the mean %.3f, from net %s" $name $arrival_before \
-            [sta::pin_property $pin arrival_max_rise] $mean [$upstream getName]]
+            [register_latency $pin] $mean [$upstream getName]]
         incr port_moves
     }
     puts "eco: $leaf_buffers leaf buffers for trunk registers, $port_delays port register delay cells, $port_moves port registers moved up their tree, $port_taps given a buffer of their own"
