@@ -156,8 +156,16 @@ clean-7    ce9628a   ``make signoff`` from an empty build with the gates' enable
                      ECO round. Stopped in that round once clean-6 showed the lane gates'
                      clock misses, which clean-7 shares: global route -0.82 ns, first
                      round's extraction -0.035 ns before its repairs.
-clean-8    0baebae   ``make signoff`` from an empty build without the lane gates, stopped
-                     with the session (below).
+clean-8    0baebae   ``make signoff`` from an empty build without the lane gates, resumed
+                     from global route: 96.9 mW, SIGNOFF FAIL on shift removal, port skew
+                     and clock slew (below).
+clean-9    9fa9727   Clean-8's flow from an empty build, stopped in its sign-off run.
+clean-10   97d0093   Leaf moves and the ECO's port taps, stopped in detailed routing.
+clean-11   e882430   With far registers regrouped; lost when the machine was replaced.
+clean-12   e499442   Clean-11's flow from an empty build: 96.95 mW, SIGNOFF FAIL on clock
+                     slew alone (below).
+clean-13   8c9b3fa   A leaf buffer for registers on a far side: 96.99 mW, SIGNOFF FAIL on
+                     port skew alone (below).
 =========  ========  =========================================================================
 
 Clean-6
@@ -288,3 +296,63 @@ Power and the other figures of clean-8's sign-off run: setup +0.625 ns at
 ss, func hold +0.062 ns at ff, mean clk insertion 3.79 ns at ss, IR drop
 0.032%, DRC, LVS, antenna and routing clean, mutants 90% of all and 95%
 in control. The groups are in the table at the top of this record.
+
+Clean-12 and clean-13
+~~~~~~~~~~~~~~~~~~~~~
+
+Both started from an empty build in fresh clones, side by side, clean-12
+at e499442 (the flow of e882430) on eight cores and clean-13 at 8c9b3fa
+on seven. The ECO's repair of the shift reset release and its port taps
+held in both: every slack item passed, with shift removal at least
++0.212 ns (clean-12, ff, ``prst_n``), and no pin broke an electrical
+limit. Each failed one clock item:
+
+::
+
+    clean-12  FAIL  clocks  14 of 16 items passed
+              fail slew/func/tt_025C_1v80: 163.75 ps (at most 150),
+                   core/lanes[7].lane_unit/buffer/entry[14].stored[18]$_DFF_P_/CLK; 32 of 9676 pins over
+              (port_skew/func/ss_100C_1v60/clk passed at 0.4987 ns, core/edge_write_data_1[2])
+    clean-13  FAIL  clocks  15 of 16 items passed
+              fail port_skew/func/ss_100C_1v60/clk: 0.52082 ns (at most 0.5),
+                   core/edge_write_data_1[2]$_DFF_P_/CLK at 4.338, mean 3.817; 1 of 191 port registers over
+              (slew/func/tt_025C_1v80 passed at 139.26 ps)
+
+=============================================  ==================  ==================
+Figure (sign-off run)                          clean-12            clean-13
+=============================================  ==================  ==================
+Power at tt, workload, macros at 5 mW          96.95 mW            96.99 mW
+Setup, func, ss                                +0.605 ns           +0.687 ns
+Hold, func, ff                                 +0.061 ns           +0.052 ns
+Removal, shift, worst corner                   +0.212 ns (ff)      +0.181 ns (ff)
+Clock slew at tt                               163.75 ps           139.26 ps
+Port skew, clk, ss                             0.499 ns            0.521 ns
+Mean clk insertion at ss                       3.81 ns             3.82 ns
+Static IR drop                                 0.032%              0.032%
+Mutants, all and control                       90%, 95%            90%, 95%
+=============================================  ==================  ==================
+
+- Clock slew. The slowest leaf of clean-12 was a window-buffer entry leaf
+  of lane 7: one ``clkbuf_16`` driving 16 registers over 240 x 110 um, on
+  0.12 pF of wire. A probe on clean-12's tree-stage database with
+  placement parasitics read 160.8 ps at tt there, so the estimate tracks
+  sign-off's 163.75 ps within 3 ps on this net. With clean-13's leaf buffers
+  for registers on a far side, the worst entry leaf was estimated at
+  142.1 ps and signed off at 139.26 ps, only 10.7 ps under the limit. The tree stage now also cuts in two, across the longer
+  side of its registers' box, any leaf whose slowest register clock pin is
+  estimated over 0.19 ns at ss (about 0.127 ns at tt on these nets). On
+  clean-12's scan database this cut 6 entry leaves in one pass and took the
+  worst leaf estimate at tt to 124.7 ps, with the stage's slacks unchanged
+  (+1.15 ns setup, +0.10 ns hold). The stage must estimate delays again
+  (``sta::find_delays``) after each pass: without it a first trial read the
+  old slews and cut the same leaves three times over.
+- Port skew. ``core/edge_write_data_1[2]`` was 0.499 ns late at ss in
+  clean-12 and 0.521 ns in clean-13. The ECO compared each port
+  register's late arrival with the mean of the port registers alone, which
+  put it 0.384 ns late, inside the 0.4 ns window; sign-off takes each
+  register midway between its early and late latency, against the mean
+  over all registers of the clock. The ECO now measures so, through the
+  procedures that the SDC already sources from the sign-off installation.
+  On clean-13's routed database it then finds this register late, beside
+  the two that the earlier measure found.
+

@@ -43,6 +43,10 @@ clean-6     393dd9f   make signoff, SIGNOFF FAIL          +0.42     0.00  +0.07 
 clean-7     ce9628a   first ECO round, stopped            -0.04     n/a   +0.07     n/a       n/a    n/a
 clean-8     0baebae   resumed from grt, SIGNOFF FAIL      +0.62     0.00  +0.06     31        0      2,509,900 (51%)
 clean-9     9fa9727   make signoff, stopped in sign-off   +0.62     0.00  +0.06     31        0      2,509,900 (51%)
+clean-10    97d0093   make signoff, stopped in routing    n/a       n/a   n/a       n/a       n/a    n/a
+clean-11    e882430   make signoff, machine replaced      n/a       n/a   n/a       n/a       n/a    n/a
+clean-12    e499442   make signoff, SIGNOFF FAIL          +0.61     0.00  +0.06     60        0      2,510,422 (51%)
+clean-13    8c9b3fa   make signoff, SIGNOFF FAIL          +0.69     0.00  +0.05     59        0      2,510,817 (51%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
