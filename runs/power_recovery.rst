@@ -166,6 +166,8 @@ clean-12   e499442   Clean-11's flow from an empty build: 96.95 mW, SIGNOFF FAIL
                      slew alone (below).
 clean-13   8c9b3fa   A leaf buffer for registers on a far side: 96.99 mW, SIGNOFF FAIL on
                      port skew alone (below).
+clean-14   a9ed528   Leaves cut in two by their estimated slew: 96.96 mW, clock slew
+                     124.06 ps, SIGNOFF FAIL on port skew alone (0.504 ns, below).
 =========  ========  =========================================================================
 
 Clean-6
@@ -355,4 +357,20 @@ Mutants, all and control                       90%, 95%            90%, 95%
   procedures that the SDC already sources from the sign-off installation.
   On clean-13's routed database it then finds this register late, beside
   the two that the earlier measure found.
+
+Clean-14 (a9ed528, the leaf cut without the ECO's new measure) started
+from an empty build beside clean-13's sign-off run. The tree stage cut the
+same 6 leaves as on clean-12's scan database, and sign-off read the clock
+slew at 124.06 ps at tt (``core/lanes[1].lane_unit/buffer/entry[2]``),
+against 124.7 ps estimated at the tree stage. It failed port skew alone,
+at the same register as clean-13:
+
+::
+
+    FAIL  clocks       15 of 16 items passed
+          fail port_skew/func/ss_100C_1v60/clk: 0.50412 ns (at most 0.5),
+               core/edge_write_data_1[2]$_DFF_P_/CLK at 4.322, mean 3.818; 1 of 191 port registers over
+
+Its other figures: 96.96 mW, setup +0.633 ns at ss, func hold +0.053 ns at
+ff, shift removal +0.187 ns at ff, IR drop 0.032%, mutants 90% and 95%.
 
