@@ -11,38 +11,44 @@ Where the power went
 
 ``scripts/power_groups.py`` sorts a sign-off run's ``power/instances.tsv``
 by cell group and by the cause that put a cell there (the flow's instance
-names). Run clean-5, in mW:
+names). Runs clean-5 (release 1.0), clean-6 and clean-15 (R, release 1.1),
+in mW:
 
-==================================  =========  =========  =========  =========
-Group                               Cells (5)  mW (5)     Cells (6)  mW (6)
-==================================  =========  =========  =========  =========
-Macros, added by the specification         10      50.00         10      50.00
-Macros, Liberty power                      10      30.82         10       8.02
-Macro port clock gates                      0       0.00         20       0.08
-Clock gates, window-buffer entries        256       0.57        256       0.57
-Clock gates, others                        12       0.13         52       0.27
-Clock buffers and delay cells            1582      13.65       1679      11.05
-Clock tree dummy loads                    257       0.97        237       0.98
-Enable flops (sedfxtp), lanes            1592       5.98        344       0.26
-Enable flops (sedfxtp), others            110       0.24        110       0.24
-Flops, window-buffer entries             6144       0.22       6144       0.22
-Flops with reset (sdfrtp)                 780       2.82        780       2.83
-Flops, others                            1050       3.27       2298       4.52
-Buffers, placement repair                2062       4.23       2028       4.12
-Buffers, macro address drivers            200       0.13        200       0.13
-Buffers, macro read pins                  256       0.69        256       0.64
-Buffers, ports                             98       0.00         98       0.00
-Buffers, hold repair                      656       0.09       1069       0.51
-Buffers, ECO                              124       0.15         43       0.09
-Buffers and inverters, others            4069       0.85       4241       0.94
-Other logic                             36274       4.06      36462       4.34
-Total, with diodes, taps and fill      425955     118.89     425585      89.82
-==================================  =========  =========  =========  =========
+==================================  =========  =========  =========  =========  =========  =========
+Group                               Cells (5)  mW (5)     Cells (6)  mW (6)     Cells (R)  mW (R)
+==================================  =========  =========  =========  =========  =========  =========
+Macros, added by the specification         10      50.00         10      50.00         10      50.00
+Macros, Liberty power                      10      30.82         10       8.02         10       8.02
+Macro port clock gates                      0       0.00         20       0.08         20       0.08
+Clock gates, window-buffer entries        256       0.57        256       0.57        256       0.57
+Clock gates, others                        12       0.13         52       0.27         12       0.13
+Clock buffers and delay cells            1582      13.65       1679      11.05       1670      14.00
+Clock tree dummy loads                    257       0.97        237       0.98        251       1.11
+Enable flops (sedfxtp), lanes            1592       5.98        344       0.26       1592       6.05
+Enable flops (sedfxtp), others            110       0.24        110       0.24        110       0.24
+Flops, window-buffer entries             6144       0.22       6144       0.22       6144       0.22
+Flops with reset (sdfrtp)                 780       2.82        780       2.83        780       2.82
+Flops, others                            1050       3.27       2298       4.52       1050       3.11
+Buffers, placement repair                2062       4.23       2028       4.12       2126       4.59
+Buffers, macro address drivers            200       0.13        200       0.13        200       0.13
+Buffers, macro read pins                  256       0.69        256       0.64        256       0.68
+Buffers, ports                             98       0.00         98       0.00         98       0.00
+Buffers, hold repair                      656       0.09       1069       0.51        465       0.23
+Buffers, ECO                              124       0.15         43       0.09         30       0.11
+Buffers and inverters, others            4069       0.85       4241       0.94       4067       0.81
+Other logic                             36274       4.06      36462       4.34      36356       4.09
+Total, with diodes, taps and fill      425955     118.89     425585      89.82     426607      97.01
+==================================  =========  =========  =========  =========  =========  =========
 
 Clean-5's tree had 1,285 ``clkbuf_16`` among its clock buffers, on 9,696 sinks.
 Switching power was 16.6 mW of the total, on 456 pF of signal wire at tt.
 Clean-6 is the first run with every fix below, and the table's second
-column is its measurement.
+column is its measurement. Clean-15, the release run of 1.1, has the port
+clock gates without the lane gates: the macros' Liberty power fell by
+22.80 mW and the lane enable flops stayed where they were. Its tree has
+1,670 clock buffers and delay cells for 14.00 mW, against 13.65 mW in
+clean-5, and its switching power was 16.9 mW on 460 pF of signal wire at
+tt.
 
 Causes and fixes
 ----------------
@@ -168,6 +174,7 @@ clean-13   8c9b3fa   A leaf buffer for registers on a far side: 96.99 mW, SIGNOF
                      port skew alone (below).
 clean-14   a9ed528   Leaves cut in two by their estimated slew: 96.96 mW, clock slew
                      124.06 ps, SIGNOFF FAIL on port skew alone (0.504 ns, below).
+clean-15   ab9ec6c   Both fixes: SIGNOFF PASS at 97.01 mW, the release run of 1.1 (below).
 =========  ========  =========================================================================
 
 Clean-6
@@ -373,4 +380,72 @@ at the same register as clean-13:
 
 Its other figures: 96.96 mW, setup +0.633 ns at ss, func hold +0.053 ns at
 ff, shift removal +0.187 ns at ff, IR drop 0.032%, mutants 90% and 95%.
+
+Clean-15, the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: power_clean15.png
+   :alt: Routed layout of run clean-15, cells in blue, macros in grey
+
+Clean-15 is ``make -j 2 signoff SIGNOFF_FLAGS="-j 8 --record"`` from an
+empty build in a fresh clone at ab9ec6c, which has both fixes above. It
+started on seven cores while clean-14 was in global routing, and ran on
+all fifteen from its second ECO round on (the thread counts are fixed in
+the flow, so the cores change only the time). The tree stage cut the same 6
+leaves. The ECO's first round found three port registers late by the new
+measure (``clk_reset.first_stage``, ``core/edge_write_data_0[24]`` and
+``core/edge_write_data_1[2]``, 0.51 to 1.06 ns after the mean of 3.816 ns)
+and gave each a ``clkbuf_8`` of its own from the net one level up; the
+second round found the port registers at 3.707 to 4.085 ns against the
+mean of 3.820 ns, and nothing to move. The flow's own final report on the
+last round's extraction read setup +0.658 ns at the slow corner and hold
++0.052 ns at the fast corner, as sign-off did. From the sign-off run:
+
+::
+
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS jalap_fec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    port_skew/func/ss_100C_1v60/clk  0.26591 ns (at most 0.5), decoded_output.next_byte[6]$_DFFE_PN0P_/CLK at 4.086, mean 3.82
+    slew/func/tt_025C_1v80           124.06 ps (at most 150), core/lanes[1].lane_unit/buffer/entry[2].stored[23]$_DFF_P_/CLK
+    goals power_mw                   97.012 (at most 100)
+
+The project's scripts passed after it (tree and path-class reports, scan
+shift and the cut chain that must fail, four-state, memory latency, port
+clock gates, macro count, floorplan check), and the whole reset sweep
+passed its 333 points, with the broken register block failing.
+
+=============================================  ==================  ==================
+Figure (sign-off run)                          clean-5 (1.0)       clean-15 (1.1)
+=============================================  ==================  ==================
+Power at tt, workload, macros at 5 mW          118.9 mW            97.01 mW
+Setup, func, ss                                +1.016 ns           +0.658 ns
+Hold, func, ff                                 +0.064 ns           +0.052 ns
+Removal, shift, worst corner                   +0.036 ns (ss)      +0.187 ns (ff)
+Clock slew at tt                               144.4 ps            124.06 ps
+Port skew, clk, ss                             0.287 ns            0.266 ns
+Mean clk insertion at ss                       3.66 ns             3.82 ns
+Static IR drop                                 0.040%              0.032%
+Signal wire                                    2,759,018 um        2,775,640 um
+Placed cells                                   62,315              62,833
+DRC, LVS, antenna, routing                     clean               clean
+Mutants, all and control                       86.7%, 90%          90%, 95%
+=============================================  ==================  ==================
+
+By cause, against clean-5 (the table at the top of this record): the port
+clock gates took the macros' Liberty power from 30.82 to 8.02 mW for
+0.08 mW in the gates, 22.72 mW net. The clock tree drew 0.35 mW more in
+its buffers and delay cells (1,670 against 1,582) and 0.14 mW more in its
+dummy loads. The hold buffers
+fell from 656 to 465. Placement repair buffers and other logic are within
+0.4 mW of clean-5. The lane gates, which saved about 4.5 mW in clean-6,
+are not in the release (open items in the README).
+
+Shift port skew at ss is 1.145 ns against its limit of 1.2 ns, at
+``clk_reset.second_stage``, the synchronizer stage that the test bypass
+passes in shift; it was 1.041 ns in clean-12. The specification sets no
+margin on it, and the record leaves it as a thin one.
 

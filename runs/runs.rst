@@ -48,6 +48,7 @@ clean-11    e882430   make signoff, machine replaced      n/a       n/a   n/a   
 clean-12    e499442   make signoff, SIGNOFF FAIL          +0.61     0.00  +0.06     60        0      2,510,422 (51%)
 clean-13    8c9b3fa   make signoff, SIGNOFF FAIL          +0.69     0.00  +0.05     59        0      2,510,817 (51%)
 clean-14    a9ed528   make signoff, SIGNOFF FAIL          +0.63     0.00  +0.05     63        0      2,510,070 (51%)
+clean-15    ab9ec6c   make signoff, SIGNOFF PASS          +0.66     0.00  +0.05     63        0      2,510,445 (51%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
