@@ -6,10 +6,11 @@ group. Each copy is a hard block with its own clock trees, power grid and ten
 SRAM macros. Its ports and registers are described in the Jalap-FEC
 interface document, and its memories in the Jalap-FEC memory map.
 
-Every figure below comes from the final database of run clean-5 (commit
-2cbf419, SIGNOFF PASS, and SIGNOFF PASS in the release check at f955d82),
-the release run, and the parasitics of that run's sign-off extraction,
-unless another source is named. ``make handoff`` writes the views, and the
+Every figure below comes from the final database of run clean-15 (commit
+ab9ec6c, SIGNOFF PASS, with its release check at 2941cfe), the release run
+of release 1.1, and the parasitics of that run's sign-off extraction,
+unless another source is named. Release 1.0's figures (run clean-5) are in
+the history of this document at commit 5e75fcb. ``make handoff`` writes the views, and the
 scripts named in each section give the figures again from any database.
 
 Outline and pins
@@ -57,18 +58,32 @@ met4 rings beside the block, each strap via'd to its own net. The straps were
 extended to the edge for this reason (run clean-2 had them end 10.12 um
 inside the edge, under the abstract's met5 obstruction).
 
-Static IR drop was signed off at 0.040% (0.723 mV) on VPWR and 0.027%
-(0.489 mV) on VGND, at 118.9 mW (tt, the testbench's workload activity, each
+Static IR drop was signed off at 0.032% (0.571 mV) on VPWR and 0.022%
+(0.387 mV) on VGND, at 97.0 mW (tt, the testbench's workload activity, each
 macro at 5 mW). That figure holds every one of the 69 met5 pins of each net
 at an ideal supply along its whole length, so it covers the block's own grid
 below met5 only. Fed from its two ends, each strap adds its own drop. As an
-estimate, with the load spread evenly along the straps, 66 mA per rail gives
-0.96 mA a strap, and a 2,650 um strap of 1.6 um at 0.0285 ohm/sq has
-47.2 ohm, so the middle of a strap sits I R / 8 = 5.6 mV (0.31% of 1.8 V)
-below its ends. Fed from one end only, the figure is four times larger
-(1.3%). Because the drops of the levels add, the parent must join every
+estimate, with the load spread evenly along the straps, 53.9 mA per rail
+(97.0 mW at 1.8 V) gives 0.78 mA a strap, and a 2,650 um strap of 1.6 um
+at 0.0285 ohm/sq has 47.2 ohm, so the middle of a strap sits I R / 8 =
+4.6 mV (0.26% of 1.8 V) below its ends. Fed from one end only, the figure
+is four times larger (1.0%). Because the drops of the levels add, the parent must join every
 strap at both ends and keep its own drop to the block's edge within what is
 left of the specification's 3% per rail.
+
+Power
+-----
+
+Each copy draws 97.01 mW at tt on the testbench's workload (the sign-off
+run's figure, activity from the RTL simulation of the workload, each macro
+at the specification's 5 mW on top of its Liberty power), so the four
+copies of the line card draw about 388 mW. Of the 97.01 mW, the macros take
+58.02 mW (50.00 by the specification's count and 8.02 from their Liberty
+views, with their port clock gates stopping idle ports), the clock network
+15.93 mW, the registers 12.44 mW and other logic 10.62 mW; leakage is
+0.10 mW at tt. Glitch power is left out, since the activity comes from a
+simulation without cell delays, and the macro figures are estimates. The
+groups by cell and cause are in the power recovery record of the runs.
 
 Clocks
 ------
@@ -98,23 +113,26 @@ buffers (for clk, three root buffers beside the pin, one for each branch).
 =====  ======  =========  ======  =====  =======
 Clock  Corner  Sinks      Least   Mean   Largest
 =====  ======  =========  ======  =====  =======
-clk    ss      registers  3.224   3.659  4.161
-clk    ss      macros     3.544   3.866  4.183
-clk    tt      registers  1.799   2.038  2.308
-clk    tt      macros     2.002   2.186  2.368
-clk    ff      registers  1.193   1.351  1.517
-clk    ff      macros     1.334   1.453  1.570
-pclk   ss      registers  1.358   1.401  1.473
-pclk   tt      registers  0.776   0.803  0.854
-pclk   ff      registers  0.525   0.544  0.577
+clk    ss      registers  3.305   3.820  4.966
+clk    ss      macros     4.319   4.654  5.285
+clk    tt      registers  1.855   2.123  2.782
+clk    tt      macros     2.423   2.599  2.943
+clk    ff      registers  1.222   1.399  1.814
+clk    ff      macros     1.584   1.701  1.916
+pclk   ss      registers  1.387   1.435  1.519
+pclk   tt      registers  0.794   0.824  0.873
+pclk   ff      registers  0.540   0.561  0.593
 =====  ======  =========  ======  =====  =======
 
 There are 9,494 clk registers, 20 macro clock pins and 182 pclk registers.
 In each Liberty view, the ``min_clock_tree_path`` value of a clock pin
 equals the least register figure, and its ``max_clock_tree_path`` value the
 largest over registers and macro clock pins (for clk, a macro's at every
-corner). The views give the clock pins a capacitance of 33.5 fF (clk) and
-9.2 fF (pclk) at ss. The figures come from ``scripts/clock_insertion.tcl``, one session
+corner). The macros' clock pins sit behind their port clock gates, so
+their figures include the gate's delay. The largest register figure at ss,
+4.966 ns, is the clk reset synchronizer's second stage, 1.15 ns after the
+mean. The views give the clock pins a capacitance of 29.3 fF (clk) and
+9.1 fF (pclk) at ss. The figures come from ``scripts/clock_insertion.tcl``, one session
 for each corner, on the database named by FINAL_ODB with the hand-off SPEF::
 
     CORNER=slow FINAL_ODB=build/flow/6_final.odb openroad -no_init -exit scripts/clock_insertion.tcl
@@ -136,15 +154,15 @@ for outputs at the 10 fF load used in sign-off.
 =================  =====  ======  ================  ================  ================
 Ports              Clock  Arc     ss                tt                ff
 =================  =====  ======  ================  ================  ================
-``sym_*`` inputs   clk    setup   -2.514 to 1.278   -1.463 to 0.450   -1.014 to 0.206
-``sym_*`` inputs   clk    hold    1.381 to 2.624    0.945 to 1.523    0.652 to 1.039
-``sym_ready``      clk    output  5.188 to 5.237    2.841 to 2.895    1.874 to 1.908
-``dec_ready``      clk    setup   0.932 to 1.035    0.264 to 0.387    0.084 to 0.116
-``dec_ready``      clk    hold    1.552 to 2.002    1.008 to 1.209    0.718 to 0.828
-``dec_*`` outputs  clk    output  5.289 to 6.010    2.856 to 3.297    1.873 to 2.154
-``apb_*`` inputs   pclk   setup   -0.431 to 2.654   -0.322 to 1.299   -0.249 to 0.760
-``apb_*`` inputs   pclk   hold    -0.849 to 0.569   -0.358 to 0.389   -0.193 to 0.284
-``apb_*`` outputs  pclk   output  2.546 to 2.801    1.400 to 1.525    0.934 to 1.013
+``sym_*`` inputs   clk    setup   -2.686 to 0.818   -1.585 to 0.229   -1.080 to 0.069
+``sym_*`` inputs   clk    hold    1.645 to 2.872    1.073 to 1.678    0.725 to 1.116
+``sym_ready``      clk    output  5.564 to 5.638    3.042 to 3.107    1.995 to 2.036
+``dec_ready``      clk    setup   0.888 to 0.983    0.209 to 0.288    0.027 to 0.119
+``dec_ready``      clk    hold    1.892 to 2.317    1.177 to 1.406    0.821 to 0.946
+``dec_*`` outputs  clk    output  5.557 to 6.359    3.010 to 3.479    1.963 to 2.264
+``apb_*`` inputs   pclk   setup   -0.486 to 2.681   -0.352 to 1.215   -0.273 to 0.695
+``apb_*`` inputs   pclk   hold    -0.668 to 0.625   -0.264 to 0.419   -0.109 to 0.308
+``apb_*`` outputs  pclk   output  2.594 to 2.831    1.428 to 1.543    0.957 to 1.031
 =================  =====  ======  ================  ================  ================
 
 ``scripts/port_timing.tcl`` lists these groups, the scan and reset pins and
@@ -174,27 +192,27 @@ command's installation, which a parent does not have. The hand-off SDC of
 each mode (``jalap_fec.func.sdc``, ``jalap_fec.shift.sdc``) is therefore
 written by ``flow/handoff_sdc.tcl`` on the final database at ss with the
 sign-off SPEF, and each delay counting from a register's clock pin is moved
-onto the clock port. At ss the reference register of clk arrives 3.842 ns
-after the pin late and 3.477 ns early, 1.05 and 0.95 times the mean register
-arrival of 3.659 ns, and that of pclk at 1.471 and 1.331 ns. So the numbers
+onto the clock port. At ss the reference register of clk arrives 4.011 ns
+after the pin late and 3.629 ns early, 1.05 and 0.95 times the mean register
+arrival of 3.820 ns, and that of pclk at 1.507 and 1.364 ns. So the numbers
 are the specification's budgets shifted by those arrivals:
 
 =================  ======  ============  ==========  ==========
 Ports              Clock   Budget        -max        -min
 =================  ======  ============  ==========  ==========
-``sym_*`` inputs   clk     5.6           9.4424      3.4765
-``sym_ready``      clk     5.6           1.7576      -3.4765
-``dec_ready``      clk     5.0           8.8424      3.4765
-``dec_*`` outputs  clk     5.0           1.1576      -3.4765
-``apb_*`` inputs   pclk    12.5          13.9706     1.3305
-``apb_*`` outputs  pclk    12.5          11.0294     -1.3305
+``sym_*`` inputs   clk     5.6           9.6107      3.6287
+``sym_ready``      clk     5.6           1.5893      -3.6287
+``dec_ready``      clk     5.0           9.0107      3.6287
+``dec_*`` outputs  clk     5.0           0.9893      -3.6287
+``apb_*`` inputs   pclk    12.5          14.0072     1.3637
+``apb_*`` outputs  pclk    12.5          10.9928     -1.3637
 =================  ======  ============  ==========  ==========
 
 An input delay is the budget plus the arrival, and an output delay the budget
 less it. The scan ports get their chain's clock in the same way, with 5.0 ns
 in func and 16.0 ns in shift, and in shift the reset pins get 16.0 ns. The
-numbers hold at ss only. At tt and ff the mean arrival is 2.038 and
-1.351 ns, so a parent that times the block's ports at those corners uses the
+numbers hold at ss only. At tt and ff the mean arrival is 2.123 and
+1.399 ns, so a parent that times the block's ports at those corners uses the
 views, or shifts the budgets by those figures.
 
 ``make handoff`` reads each written SDC back in a session that has only the
