@@ -10,7 +10,8 @@ one-cycle read latency of every memory are unchanged.
 Pairs
 -----
 
-The instance names are those of the final database (run clean-5). Each new
+The instance names are those of the final databases (runs clean-5 and
+clean-15, releases 1.0 and 1.1). Each new
 macro is the ``sram`` instance inside its wrapper (``rtl/sram_macro.sv``),
 and each pair shares one bank-select and capture stage (``rtl/sram_pair.sv``).
 
@@ -87,4 +88,4 @@ keeps one cycle from address register to data register. The macro delivers
 its data after the falling edge, so the select mux, the buffer at each
 ``dout1`` pin and the wire to the capture register share the second half of
 the cycle. The memory read-latency bench measured one cycle for each of the
-five memories and both bank selects (run clean-5).
+five memories and both bank selects (runs clean-5 and clean-15).
