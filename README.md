@@ -101,10 +101,10 @@ The test command, which CI runs, is
 
     make ci
 
-It passed from a clean clone with an empty HOME on commit e592b32 in 15
-minutes, with its seven targets side by side (`make -j 5` inside
-`make ci`) while a flow run used the other cores, and took 18 minutes on an
-otherwise idle machine at the release commit 5e75fcb. It runs the model's own tests, the
+It passed from a clean clone with an empty HOME on commit 3a7b7a7
+(release 1.1's README) in 12 minutes, with its seven targets side by side
+(`make -j 5` inside `make ci`), and took 18 minutes on an otherwise idle
+machine at release 1.0's commit 5e75fcb. It runs the model's own tests, the
 testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
 read-latency bench (and its broken copy, which must fail), the port clock
