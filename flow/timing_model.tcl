@@ -17,4 +17,10 @@ read_sdc constraints/func.sdc
 # so the inputs are taken as ideal here
 set_drive 0 [all_inputs]
 
+# The parent adds its own load to each output, so the view is written with
+# none. The timer keeps each net's reduced parasitics from the first delay
+# calculation, which the SDC's 10 fF started, so the SPEF is read again.
+set_load 0 [all_outputs]
+read_spef $handoff_dir/$design.$corner.spef
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/$design.$corner.lib
