@@ -2,7 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/jalap_fec.toml
 
-.PHONY: all cases model-test ber bench mutants latency macro-gate window-buffer four-state reset-sweep ci signoff handoff clean
+.PHONY: all cases model-test ber bench mutants latency macro-gate window-buffer four-state reset-sweep ci signoff handoff clean \
+        mixed-configuration compact-ci compact-signoff compact-handoff
 
 all: ci
 
@@ -66,19 +67,39 @@ reset-sweep:
 	grep -qx 'RESET SWEEP FAIL' $(SWEEP_BUILD)/reset_sweep_bad.log
 	grep -q 'CONFIG still reads' $(SWEEP_BUILD)/reset_sweep_bad.log
 
+# Every point of the configuration transfer under HOLD, then the sink that
+# commits its word from two moments, which must run and show a mix
+mixed-configuration:
+	scripts/mixed_configuration.sh
+	mkdir -p build/control
+	scripts/mixed_configuration.sh --bad > build/control/mixed_configuration_bad.log 2>&1 || true
+	grep -qx 'MIXED CONFIGURATION FAIL' build/control/mixed_configuration_bad.log
+	grep -q 'clk domain committed 00000106, a mix of the allowed values' build/control/mixed_configuration_bad.log
+
 include flow/flow.mk
 
+# COMPACT OUTLINE
+# The same targets on the compact outline's build folder
+compact-ci:
+	$(MAKE) flow-ci OUTLINE=compact
+
+compact-signoff:
+	$(MAKE) flow-signoff OUTLINE=compact
+
+compact-handoff:
+	$(MAKE) flow-view-probe OUTLINE=compact
+
 # CI
-# The benches and the flow share no build folder, so they run side by side,
-# each target's output kept together
+# The benches and the two flows share no build folder, so they run side by
+# side, each target's output kept together
 ci:
-	$(MAKE) -j 5 --output-sync=target model-test mutants latency macro-gate window-buffer four-state flow-ci
+	$(MAKE) -j 6 --output-sync=target model-test mutants latency macro-gate window-buffer four-state mixed-configuration flow-ci compact-ci
 
-# Rebuilds every stage that changed, to GDS, then the whole sign-off run and
-# the project's own checks
-signoff: flow-signoff reset-sweep
+# Rebuilds every stage that changed in both outlines, to GDS, then the whole
+# sign-off run and the project's own checks of each
+signoff: flow-signoff compact-signoff reset-sweep
 
-handoff: flow-handoff
+handoff: flow-view-probe compact-handoff
 
 clean:
 	rm -rf build/*

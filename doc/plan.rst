@@ -437,6 +437,93 @@ rows hold four.
 - Signals use met1 to met4. The grid has met4 and met5 straps, with met5
   crossing the macros to reach their met4 rings.
 
+Compact outline
+---------------
+
+The derivative ``jalap_fec_compact`` has the same RTL, constraints, ports
+and targets in a smaller die: 1.4:1 at 60% starting utilization. With the
+same synthesis (415,372 um2 of cells, 1,907,126 um2 of macros) the
+floorplan's formula gives a core of 2,344.62 x 1,675.52 um and a die of
+2,364.86 x 1,697.28 um (4,013,830 um2, against 5,039,381 um2 for the
+48% outline). ``OUTLINE=compact`` selects its settings in the flow.
+
+We kept the arrangement of the 48% outline after trying the others on
+paper against the data flow:
+
+- Five macros do not fit across the core (5 x 479.78 = 2,398.9 um against
+  2,344.62 um), so a row still holds four and two macros are left for the
+  middle.
+- Turned macros (R90) would put the 32 dout1 pins of each on a side
+  facing a 60 um gap, so the bank-select muxes and capture registers of
+  the half-cycle read would sit in the gaps, away from the lanes.
+- The channel pair feeds every lane without a mux, lanes 0 to 3 from
+  chn_g0 and lanes 4 to 7 from chn_g1. In the middle of the core it is
+  nearest to both lane groups and to the edge banks in the rows, so it
+  stays there with its dout1 edges toward the two bands.
+
+What changes is the height left for the bands. The core is 204 um lower,
+and three macros of 397.5 um stand in each column, so with the strips of
+60 um of the 48% outline each band would be about 181 um high. In the first
+placement trial (compact-A in the run records) global routing overflowed at
+the dout1 edges of sym_b0, sym_b1 and chn_g1. The strips along the south
+and north edges carry only the port-0 buses and the read addresses on the
+outer edges. In release 1.1 up to 63 nets crossed a section of the south
+strip (under edg0_lo), 31 to 36 of them on met1. A 41 um strip holds 60 met3
+tracks and about 57 usable met1 tracks, so we set the strips to 40 um, which
+gives the bands 20 um more, and judged the strips at global route
+(compact-C overflowed nowhere in them).
+
+==========================================  ======================  ======================
+Figure                                      48% outline             Compact outline
+==========================================  ======================  ======================
+Core                                        2,630.28 x 1,879.52 um  2,344.62 x 1,675.52 um
+Strips, south and north                     60 um                   40 um (41 and 43 after snapping)
+Bands between the macro rows                about 283 um            203 um (south), 196 um (north)
+Width beside a row of four macros           265 um each end         123 um each end
+Logic area beside the channel pair          805 x 398 um each side  662 x 398 um each side
+Free core outside the macros                3.04 mm2                2.02 mm2
+Placement density                           0.42                    0.45
+==========================================  ======================  ======================
+
+- The placer counts each cell with a site of padding on both sides. So
+  counted, a lane is about 47,600 um2 at placement (37,000 um2 bare), a
+  lane group 190,500 um2, and at the density of 0.45 a group wants about
+  423,000 um2 of rows, or about 480,000 um2 with the placer's allowance for
+  pin density. The south band has 465,500 um2 of rows and the north band
+  446,400 um2, so a lane group fills its band and spills into the regions
+  beside the channel pair. The flow does not hold lanes to bands (a trial
+  of lane regions overflowed global routing, run lanes-1), and in the
+  release 1.1 layout the lanes were placed by their connections, lanes 0
+  and 1 north of the channel pair among them.
+- The demapper (about 100,000 um2 padded at placement) takes most of the
+  west region beside the channel pair at 0.45, and the networks, address
+  streams, sequencer and output unit (about 28,000 um2 padded) the east
+  region with the lanes that spill into it.
+- At a density of 0.45 the cells (34.8% of the core by the placer's count)
+  spread over about three quarters of the free core. A trial at 0.55
+  (compact-B) packed them tighter and overflowed global routing more, so
+  the density stays near the 48% outline's 0.42.
+- The half-cycle reads keep their budget. The capture registers follow
+  their loads, so they are not always in the band beside their pair. In
+  release 1.1 the worst read path had a capture register 694 um north of
+  its edg0_lo pin and 1.06 ns of slack at ss. The same dout1 bit of the two
+  macros of a row pair stands 539.58 um apart, so the far pin's buffered
+  wire to the mux is at least 270 um. No distance between the bands is
+  longer in the compact outline than in the 48% one.
+- Pin ranges follow the macros by formula. The 81 APB pins have the 103 um
+  at the south-west end of the rows, which holds them only at a pitch of
+  two met2 tracks (0.92 um), so the compact outline places pins at 0.5 um
+  spacing. Symbol pins have 398 um of the west edge beside the south row,
+  and the decoded-output pins 796 um of the east edge between the rows.
+  Scan pins use the gaps of the south row, and clk, rst_n, pclk and prst_n
+  the middle gap.
+- The power grid keeps its strap pitches (met4 27.14 um, met5 27.2 um), so
+  the grid over the smaller core has the same density per unit area and
+  carries the same current over a fifth less area.
+- The clock tree keeps its three branches from the clk pin in the middle
+  of the south edge. The far corners of the core are 2,860 um from the pin
+  by Manhattan distance, against 3,200 um in the 48% outline.
+
 Size and timing
 ---------------
 

@@ -189,6 +189,33 @@ foreach name $trunk_buffers {
 }
 puts "cts: trunk buffers removed: $trunk_buffers"
 
+# GATE OUTPUTS
+# A clock gate drives the first buffer of its tree through its own weak
+# output. In the compact outline's first trial lane 2's gate stood 476 um
+# from that buffer, with 0.87 ns of slew on the wire at ss and hold delay
+# cells on the lane's accumulator paths that followed from it. Such a gate
+# moves beside the buffer, so that the branch's clkbuf_16 drives the wire.
+if {$gate_beside_tree} {
+    set moved_gates 0
+    foreach inst [$block getInsts] {
+        if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+        set load [lsearch -inline -not -exact [$net getITerms] [$inst findITerm GCLK]]
+        set buffer [$load getInst]
+        if {![string match *__clkbuf_* [[$buffer getMaster] getName]]} continue
+        lassign [$inst getLocation] gate_x gate_y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)}]
+        if {$distance < [ord::microns_to_dbu 50]} continue
+        $inst setLocation [expr {$buffer_x - [[$inst getMaster] getWidth]}] $buffer_y
+        $inst setPlacementStatus PLACED
+        puts [format "cts: %s moved %.0f um to %s" [$inst getName] [ord::dbu_to_microns $distance] [$buffer getName]]
+        incr moved_gates
+    }
+    puts "cts: $moved_gates clock gates moved beside the buffer that they drive"
+}
+
 # LEAF BUFFERS
 # The tree builder left some leaf buffers at their branch point, far from
 # the registers that they drive, and some leaves spread over 600 um. In run

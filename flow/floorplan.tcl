@@ -83,8 +83,8 @@ proc snap_site {x} {
 
 set row_width [expr {4 * $macro_width + 3 * $macro_gap}]
 set row_x [snap_site [expr {$core_llx + ($core_width - $row_width) / 2}]]
-set south_y [snap_top [expr {$core_lly + $macro_gap}] $macro_height up]
-set north_y [snap_top [expr {$core_ury - $macro_gap - $macro_height}] $macro_height down]
+set south_y [snap_top [expr {$core_lly + $macro_strip}] $macro_height up]
+set north_y [snap_top [expr {$core_ury - $macro_strip - $macro_height}] $macro_height down]
 set middle_x [expr {$core_llx + $core_width / 2}]
 set middle_y [snap_top [expr {$core_lly + ($core_height - $macro_height) / 2}] $macro_height nearest]
 
@@ -147,7 +147,7 @@ set south_west_end "[expr {$core_llx + 10}]-[expr {$row_x - 10}]"
 set south_middle "[expr {$middle_x - 12}]-[expr {$middle_x + 12}]"
 set band_bottom [expr {$south_y + $macro_height}]
 
-set_io_pin_constraint -region left:[expr {$core_lly + $macro_gap}]-$band_bottom \
+set_io_pin_constraint -region left:[expr {$core_lly + $macro_strip}]-$band_bottom \
     -pin_names [ports {sym_*}]
 set_io_pin_constraint -region right:$band_bottom-$north_y \
     -pin_names [ports {dec_*}]
@@ -159,7 +159,7 @@ set_io_pin_constraint -region bottom:[gap_range edg0_lo edg0_hi] \
     -pin_names [ports {scan_out*}]
 set_io_pin_constraint -region bottom:$south_middle \
     -pin_names [ports {clk rst_n pclk prst_n}]
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 1
+place_pins -hor_layers met3 -ver_layers met2 -min_distance $pin_spacing
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1

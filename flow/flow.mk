@@ -1,16 +1,37 @@
+# OUTLINES
+# OUTLINE=base is release 1.1's outline, OUTLINE=compact the derivative in the
+# smaller die. Each has its own build folder, sign-off configuration and
+# hand-off folder, so the two flows run side by side.
+OUTLINE ?= base
+ifeq ($(OUTLINE),base)
 FLOW_BUILD = build/flow
+SIGNOFF_NAME = jalap_fec
+HANDOFF = build/handoff
+else ifeq ($(OUTLINE),compact)
+FLOW_BUILD = build/compact/flow
+SIGNOFF_NAME = jalap_fec_compact
+HANDOFF = build/compact/handoff
+OUTLINE_SETTINGS = flow/outline_compact.tcl
+else
+$(error OUTLINE is base or compact, not $(OUTLINE))
+endif
+export OUTLINE FLOW_BUILD HANDOFF
+SIGNOFF_OUT = build/signoff/$(SIGNOFF_NAME)
+CONTROL_BUILD = $(FLOW_BUILD)/control
+
 ORFS_WORK = $(abspath $(FLOW_BUILD)/orfs)
 ORFS_RESULTS = $(ORFS_WORK)/results/sky130hd/jalap_fec/base
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK)
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+       VIEWS_DIR=$(abspath $(FLOW_BUILD)/views)
 OPENROAD = openroad -no_init -threads 4 -exit
 
 SRAM_VIEWS = $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
              $(FLOW_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-STAGE_COMMON = flow/settings.tcl flow/corners.tcl flow/parasitics.tcl flow/check_sdc.tcl \
+STAGE_COMMON = flow/settings.tcl $(OUTLINE_SETTINGS) flow/corners.tcl flow/parasitics.tcl flow/check_sdc.tcl \
                constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
 .PHONY: flow-views flow-synth flow-floorplan flow-pdn flow-place flow-route-estimate flow-picture flow-ci flow-clean \
-        flow-scan flow-cts flow-grt flow-route flow-eco flow-final flow-gds flow-handoff flow-signoff
+        flow-scan flow-cts flow-grt flow-route flow-eco flow-final flow-gds flow-handoff flow-view-probe flow-signoff
 
 flow-views: $(SRAM_VIEWS)
 flow-synth: $(FLOW_BUILD)/1_synth.v
@@ -79,13 +100,13 @@ $(FLOW_BUILD)/%.fast.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
 # second and last round's diodes put one macro pin over the slew limit,
 # which only the sign-off run saw; the third round sees the second's
 # extraction. The last round stops on an antenna violation left.
-$(FLOW_BUILD)/6_0_eco.odb $(FLOW_BUILD)/6_0_eco.def $(FLOW_BUILD)/6_0_eco.v &: $(FLOW_BUILD)/5_4_route.odb $(FLOW_BUILD)/5_4_route.slow.spef $(FLOW_BUILD)/5_4_route.fast.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/6_0_eco.odb $(FLOW_BUILD)/6_0_eco.def $(FLOW_BUILD)/6_0_eco.v &: $(FLOW_BUILD)/5_4_route.odb $(FLOW_BUILD)/5_4_route.slow.spef $(FLOW_BUILD)/5_4_route.fast.spef flow/eco.tcl flow/port_registers.tcl flow/dont_use.tcl $(STAGE_COMMON)
 	ECO_IN=5_4_route ECO_OUT=6_0_eco $(OPENROAD) -log $(FLOW_BUILD)/logs/6_0_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.def $(FLOW_BUILD)/6_1_eco.v &: $(FLOW_BUILD)/6_0_eco.odb $(FLOW_BUILD)/6_0_eco.slow.spef $(FLOW_BUILD)/6_0_eco.fast.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.def $(FLOW_BUILD)/6_1_eco.v &: $(FLOW_BUILD)/6_0_eco.odb $(FLOW_BUILD)/6_0_eco.slow.spef $(FLOW_BUILD)/6_0_eco.fast.spef flow/eco.tcl flow/port_registers.tcl flow/dont_use.tcl $(STAGE_COMMON)
 	ECO_IN=6_0_eco ECO_OUT=6_1_eco $(OPENROAD) -log $(FLOW_BUILD)/logs/6_1_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.slow.spef $(FLOW_BUILD)/6_1_eco.fast.spef flow/eco.tcl flow/dont_use.tcl $(STAGE_COMMON)
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/6_1_eco.odb $(FLOW_BUILD)/6_1_eco.slow.spef $(FLOW_BUILD)/6_1_eco.fast.spef flow/eco.tcl flow/port_registers.tcl flow/dont_use.tcl $(STAGE_COMMON)
 	ECO_IN=6_1_eco ECO_OUT=6_final ECO_LAST=1 $(OPENROAD) -log $(FLOW_BUILD)/logs/6_eco.log flow/eco.tcl
 
 # GDS
@@ -99,8 +120,6 @@ $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.def flow/gds.py
 # in a session that has only the netlist, the Liberty views, the slow SPEF
 # and that file. The project's own func.sdc sources procedures from the
 # sign-off installation, so that read must refuse it.
-HANDOFF = build/handoff
-SIGNOFF_OUT = build/signoff/jalap_fec
 SIGNOFF_FLAGS ?= -j 8
 
 flow-handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb flow/abstract.tcl flow/timing_model.tcl \
@@ -126,13 +145,29 @@ flow-handoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb flow/abstract.
 	    > $(FLOW_BUILD)/logs/handoff_sdc_read_control.log 2>&1
 	grep -q '^handoff_sdc_read: constraints/func.sdc matches ' $(FLOW_BUILD)/logs/handoff_sdc_read_control.log
 
+# VIEW PROBE
+# Each view's arcs against flat timing on the netlist and SPEF, a corner a
+# session, then the slow view read as the fast one, which must fail
+STA = sta -no_init -exit
+
+flow-view-probe: flow-handoff scripts/view_probe.tcl
+	mkdir -p $(FLOW_BUILD)/cases/wrong_corner
+	for corner in slow typical fast; do \
+	    CORNER=$$corner HANDOFF=$(HANDOFF) $(STA) scripts/view_probe.tcl > $(FLOW_BUILD)/logs/view_probe_$$corner.log 2>&1 || exit 1; \
+	done
+	ln -sf $(abspath $(HANDOFF))/jalap_fec.slow.lib $(FLOW_BUILD)/cases/wrong_corner/jalap_fec.fast.lib
+	ln -sf $(abspath $(HANDOFF))/jalap_fec.fast.spef $(FLOW_BUILD)/cases/wrong_corner/jalap_fec.fast.spef
+	! CORNER=fast HANDOFF=$(FLOW_BUILD)/cases/wrong_corner $(STA) scripts/view_probe.tcl \
+	    > $(FLOW_BUILD)/logs/view_probe_control.log 2>&1
+	grep -q '^view_probe: fail' $(FLOW_BUILD)/logs/view_probe_control.log
+
 # SIGN-OFF
 # Every check runs, whatever failed before it, and the target fails at the
 # end if any did
 flow-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png $(FLOW_BUILD)/reports/5_2_tree.rpt \
               $(FLOW_BUILD)/reports/6_final_flow.rpt
 	status=0; \
-	signoff run signoff/jalap_fec.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SIGNOFF_NAME).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	TREE_DB=$(FLOW_BUILD)/6_final.odb TREE_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	    $(OPENROAD) -log $(FLOW_BUILD)/logs/6_final_tree.log scripts/clock_tree_report.tcl > /dev/null && \
 	    grep '^tree:' $(FLOW_BUILD)/logs/6_final_tree.log > $(FLOW_BUILD)/reports/6_final_tree.rpt && \
@@ -143,9 +178,9 @@ flow-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png $(FLOW_BUILD)/
 	python3 tests/cases/cut_scan_chain.py $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.rpt $(FLOW_BUILD)/cases/scan_cut.v && \
 	    ! scripts/scan_shift.sh $(FLOW_BUILD)/cases/scan_cut.v > $(FLOW_BUILD)/logs/scan_shift_cut.log 2>&1 && \
 	    grep -q '^BENCH FAIL: ' $(FLOW_BUILD)/logs/scan_shift_cut.log || status=1; \
-	scripts/four_state.sh || status=1; \
-	scripts/memory_latency.sh || status=1; \
-	scripts/macro_clock_gate.sh || status=1; \
+	CONTROL_BUILD=$(CONTROL_BUILD) scripts/four_state.sh || status=1; \
+	CONTROL_BUILD=$(CONTROL_BUILD) scripts/memory_latency.sh || status=1; \
+	CONTROL_BUILD=$(CONTROL_BUILD) scripts/macro_clock_gate.sh || status=1; \
 	scripts/macro_count.sh $(FLOW_BUILD)/6_final.v || status=1; \
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl || status=1; \
 	exit $$status
@@ -178,11 +213,16 @@ $(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/picture.py
 # Synthesis through placement. Each stage stops on what it checks: the SDC
 # of each mode for unmatched names and unconstrained endpoints, the grid for
 # unconnected supplies. The floorplan check then holds the placed design to
-# the plan, and sign-off's early run checks the constraints at every corner.
+# the plan, and must refuse a die grown past the outline goal, and
+# sign-off's early run checks the constraints at every corner.
 flow-ci: $(FLOW_BUILD)/4_place.odb
 	SDC_MODE=shift $(OPENROAD) -log $(FLOW_BUILD)/logs/check_shift_sdc.log flow/check_mode.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
-	signoff run signoff/jalap_fec.toml --early $(FLOW_BUILD)/4_place.odb --out $(FLOW_BUILD)/early
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/oversized_die.log tests/cases/oversized_die.tcl
+	! PLACED_DB=$(FLOW_BUILD)/cases/oversized_die.odb $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan_oversized.log \
+	    scripts/check_floorplan.tcl > /dev/null
+	grep -q '^FAIL die .* the outline goal is at most' $(FLOW_BUILD)/logs/check_floorplan_oversized.log
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(FLOW_BUILD)/4_place.odb --out $(FLOW_BUILD)/early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

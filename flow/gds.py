@@ -5,7 +5,8 @@ import klayout.db as db
 
 def_file, gds_file = sys.argv[1:3]
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "sky130hd")
-sram_lef = os.path.abspath("build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef")
+sram_lef = os.path.abspath(os.path.join(os.environ.get("FLOW_BUILD", "build/flow"), "views",
+                                        "sky130_sram_1kbyte_1rw1r_32x256_8.lef"))
 sram_gds = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros", "gds",
                         "sky130_sram_1kbyte_1rw1r_32x256_8.gds")
 cell_gds = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_fd_sc_hd", "gds",

@@ -66,7 +66,7 @@ dict for {name inst} $sram_insts {
 # the wire to its partner's side, so a buffer at each pin takes the wire
 set read_buffers 0
 dict for {name inst} $sram_insts {
-    if {[string match chn_* $name]} continue
+    if {[string match $unbuffered_reads $name]} continue
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {![string match {dout1*} $pin] || [$iterm getNet] eq "NULL"} continue

@@ -1,4 +1,5 @@
 set design jalap_fec
+set limits_file signoff/jalap_fec.limits.toml
 set build_dir [expr {[info exists env(FLOW_BUILD)] ? $env(FLOW_BUILD) : "build/flow"}]
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set platform_dir $env(FLOW_HOME)/platforms/sky130hd
@@ -8,11 +9,13 @@ set sram_views $build_dir/views
 set target_utilization 0.48
 set aspect_ratio 1.4             ;# width over height
 set die_margin 10.0              ;# die edge to core edge, um
-set macro_gap 60.0               ;# between macros and from the core edge
+set macro_gap 60.0               ;# between macros and from the east and west core edges
+set macro_strip 60.0             ;# macro rows from the south and north core edges
 set macro_halo 2.0               ;# rows cut around each macro
 set macro_top_grid 6.9           ;# macro top edges sit 0.8 um above this grid
 set macro_top_offset 0.8
 set tap_distance 14
+set pin_spacing 1.0              ;# um between neighbouring pins
 
 # Rows of macros, west to east, with the orientation of each row
 set south_row {sym_b0 sym_b1 edg0_lo edg0_hi}
@@ -31,12 +34,15 @@ set grid_layers {met4 met5}
 set place_density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.42}]
 set address_driver sky130_fd_sc_hd__buf_8
 set read_buffer sky130_fd_sc_hd__buf_2
+set unbuffered_reads chn_*       ;# macros whose dout1 feeds no bank-select mux
 
 # CLOCK TREE AND REPAIR
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set setup_margin 0.05
 set hold_margin 0.1
+set gate_beside_tree 0           ;# clock gates moved beside their tree's first buffer, on 1
+set port_register_inputs {sym_* dec_ready apb_p* scan_in*}
 
 # GLOBAL ROUTE
 set grt_adjustment_met1 0.3
@@ -50,3 +56,9 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_buffer sky130_fd_sc_hd__buf_16
 set eco_hold_margin 0.05
+
+# OUTLINE
+# The compact outline replaces some of the settings above
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "base"} {
+    source flow/outline_$::env(OUTLINE).tcl
+}

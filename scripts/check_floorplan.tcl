@@ -41,6 +41,17 @@ if {abs($utilization - 100.0 * $target_utilization) > 1.0} {
 }
 
 # OUTLINE
+# The die must stay within the specification's outline goal, which a small
+# change of the synthesized area could break, since the core follows it
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set limits [read [open $limits_file]]
+if {![regexp {figure = "die_area_um2"\s+max = ([0-9]+)} $limits -> die_limit]} {
+    fail "no die_area_um2 goal in $limits_file"
+} elseif {$die_area > $die_limit} {
+    fail [format "die %.0f um2, the outline goal is at most %d" $die_area $die_limit]
+}
+
 set ratio [expr {$core_width / $core_height}]
 if {abs($ratio / $aspect_ratio - 1.0) > 0.01} {
     fail [format "outline %.3f:1, target %.1f:1 +- 1%%" $ratio $aspect_ratio]
@@ -102,16 +113,16 @@ dict for {name inst} $macros {
 
 # ROWS AND ORDER
 proc check_row {names edge} {
-    global macros macro_gap core
+    global macros macro_gap macro_strip core
     set previous ""
     foreach name $names {
         if {![dict exists $macros $name]} continue
         set box [[dict get $macros $name] getBBox]
-        if {$edge eq "south" && [um [expr {[$box yMin] - [$core yMin]}]] < $macro_gap - 0.01} {
-            fail "$name is nearer than $macro_gap um to the south core edge"
+        if {$edge eq "south" && [um [expr {[$box yMin] - [$core yMin]}]] < $macro_strip - 0.01} {
+            fail "$name is nearer than $macro_strip um to the south core edge"
         }
-        if {$edge eq "north" && [um [expr {[$core yMax] - [$box yMax]}]] < $macro_gap - 0.01} {
-            fail "$name is nearer than $macro_gap um to the north core edge"
+        if {$edge eq "north" && [um [expr {[$core yMax] - [$box yMax]}]] < $macro_strip - 0.01} {
+            fail "$name is nearer than $macro_strip um to the north core edge"
         }
         if {$previous ne ""} {
             set west [[dict get $macros $previous] getBBox]
@@ -234,4 +245,4 @@ if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failures in $placed_db"
     exit 1
 }
-puts [format "check_floorplan: pass (utilization %.2f%%, outline %.3f:1, %d macros)" $utilization $ratio [dict size $macros]]
+puts [format "check_floorplan: pass (utilization %.2f%%, outline %.3f:1, die %.0f um2, %d macros)" $utilization $ratio $die_area [dict size $macros]]

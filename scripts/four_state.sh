@@ -4,7 +4,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-out=build/control/four_state
+out=${CONTROL_BUILD:-build/control}/four_state
 mkdir -p "$out"
 
 mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')

@@ -6,10 +6,10 @@ cd "$root"
 
 # --bad runs the bench on the wrapper without its port clock gates, where it must fail
 wrapper=(rtl/sram_macro.sv rtl/clock_gate.sv tb/models/sky130_fd_sc_hd__sdlclkp_2.sv)
-out=build/control/macro_clock_gate
+out=${CONTROL_BUILD:-build/control}/macro_clock_gate
 if [ "${1:-}" = "--bad" ]; then
     wrapper=(tests/cases/sram_macro_ungated.sv)
-    out=build/control/macro_clock_gate_bad
+    out=${CONTROL_BUILD:-build/control}/macro_clock_gate_bad
 fi
 mkdir -p "$out"
 

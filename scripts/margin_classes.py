@@ -19,7 +19,7 @@ CLASSES = [
 ]
 
 
-def read_slacks(table, kinds):
+def read_slacks(table, kinds, required=True):
     rows = []
     for line in table.read_text().splitlines():
         fields = line.split("\t")
@@ -28,7 +28,7 @@ def read_slacks(table, kinds):
         if len(fields) < 7:
             sys.exit(f"margin_classes: unparsed line in {table}: {line}")
         rows.append((float(fields[4]), fields[5], fields[6], fields[2]))
-    if not rows:
+    if not rows and required:
         sys.exit(f"margin_classes: no {'/'.join(kinds)} slack in {table}")
     return rows
 
@@ -60,6 +60,19 @@ def main():
             else:
                 print(f"      none  {name}")
         print()
+
+    # The binding path of each check in each mode and corner, with its class
+    print("Binding paths")
+    for mode in ("func", "shift"):
+        for corner in ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"):
+            table = Path(sys.argv[1]) / "timing" / mode / corner / "sta.tsv"
+            for kinds in (("setup", "output setup"), ("hold", "output hold"), ("recovery",), ("removal",)):
+                rows = read_slacks(table, kinds, required=kinds[0] in ("setup", "hold"))
+                if not rows:
+                    continue
+                slack, end, start, kind = min(rows)
+                name = next(name for name, test in CLASSES if test(start, end))
+                print(f"  {mode:5s} {corner:12s} {kind:12s} {slack:8.3f} ns  {name}: {start} -> {end}")
 
 
 if __name__ == "__main__":

@@ -6,10 +6,10 @@ cd "$root"
 
 # --bad runs the bench on a pair with an extra read register, where it must fail
 pair=rtl/sram_pair.sv
-out=build/control/memory_latency
+out=${CONTROL_BUILD:-build/control}/memory_latency
 if [ "${1:-}" = "--bad" ]; then
     pair=tests/cases/sram_pair_extra_register.sv
-    out=build/control/memory_latency_bad
+    out=${CONTROL_BUILD:-build/control}/memory_latency_bad
 fi
 mkdir -p "$out"
 

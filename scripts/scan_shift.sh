@@ -4,9 +4,10 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-netlist=${1:-build/flow/6_final.v}
-chains=${2:-build/flow/reports/scan_chains.rpt}
-out=build/flow/scan_shift/$(basename "$netlist" .v)
+build=${FLOW_BUILD:-build/flow}
+netlist=${1:-$build/6_final.v}
+chains=${2:-$build/reports/scan_chains.rpt}
+out=$build/scan_shift/$(basename "$netlist" .v)
 mkdir -p "$out"
 
 for file in "$netlist" "$chains"; do
