@@ -325,3 +325,65 @@ cycles and 538 idle cycles on which dout1 is unknown, and ends BENCH FAIL.
 The bench takes the gate's power-up state from the cell model, which
 resolves in the first low phase, so a latch that powers up at 1 is not
 covered.
+
+Compact outline review
+----------------------
+
+The plan's section on the compact outline was reviewed in the same way,
+against the requirements and the changed plan, with release 1.1's layout
+and sign-off reports as the measured reference. The review worked the lanes'
+area against each band, the pins against the gaps and edges, the half-cycle
+reads, the port paths, the clock and port skew, the straps and the strips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the plan or flow
+     - Covered by
+   * - 27
+     - The lane area was counted without the placer's padding (37,000 um2 a lane). Padded, a lane group is 190,500 um2 and needs 423,000 to 480,000 um2 at 0.45, 92 to 109% of a band's rows, and the flow holds no lane to a band.
+     - serious
+     - The plan counts padded areas, says that each lane group fills its band and spills beside the channel pair, and no longer claims a band per lane group.
+     - Placement and global route of compact-C (overflow 89, none in the strips); the compact outline's sign-off run
+   * - 28
+     - Up to 63 nets cross a section of the south strip in release 1.1, not about 45, more than the 60 met3 tracks of a 41 um strip.
+     - minor
+     - The plan states the measured 63 nets and counts the strip's met1 tracks beside met3.
+     - Global route of compact-C (no overflow in a strip); detailed route and DRC of the compact outline
+   * - 29
+     - The die follows the synthesized cell area. 1,640 um2 more cells (0.39%) round the core one site wider and put the die at 4,015,391 um2, over the goal of 4,015,000.
+     - minor
+     - The floorplan check fails when the die exceeds the outline goal of the outline's own limits.
+     - Floorplan check in CI, and its control on a die three sites wider (``tests/cases/oversized_die.tcl``), which fails
+   * - 30
+     - Trial A's tree stage ran a port-register repair that left the clk port registers at +0.676 ns against the 0.5 ns limit, and no repair covers the reset synchronizers, which set shift port skew in release 1.1 (1.145 ns against 1.2).
+     - minor
+     - The tree-stage repair was tried again after the clock gates moved (+0.363 ns worst before it, +0.638 after) and dropped. The ECO keeps the repairs after routing, and the compact outline counts the reset synchronizers among its port registers.
+     - Sign-off port skew, func and shift, at ss on the compact outline
+   * - 31
+     - The plan cited trials compact-A and compact-B that the run records did not hold.
+     - minor
+     - Both trials and compact-C are recorded with their overflow and its place.
+     - Run records (compact outline floorplan trials)
+   * - 32
+     - The plan put each capture register within 200 um across and 240 um along the band of its macro, but registers follow their loads (694 um in release 1.1), and the two macros of a pair are 539.58 um apart.
+     - none
+     - The plan quotes the measured distance and slack (1.06 ns at ss) instead.
+     - Sign-off setup, SRAM read class of the margin report
+   * - 33
+     - The channel pair's dout1 pins have no read buffer, and in release 1.1 one of them carried 27.52 fF against 27.56 fF. In compact-A lanes fed by chn_g0 stood north of the pair, around the macro from its dout1 edge.
+     - minor
+     - The compact outline gives the channel pair's pins read buffers too.
+     - Sign-off capacitance and slew on the compact outline
+
+Checked and passing: the APB pins at a 0.92 um pitch (111 slots for 81),
+the other pin ranges inside their edges and gaps with 5 um clearance, no
+range near a macro's side pins, the port paths (each edge's range is nearer
+its unit than in release 1.1), the clock (the far corners 2,858.7 um from
+the clk pin, against 3,205.5 um), IR drop (about 0.04% over all met5 pins,
+and 0.26% at a strap's middle fed from both ends), address drivers and taps
+in the 40 um strips.

@@ -70,5 +70,46 @@ that feed them, and hold repair filled the gap. The tree stage of the
 compact outline now moves each clock gate beside the buffer that it drives
 (section GATE OUTPUTS of the tree script).
 
+Tree stage
+----------
+
+Two trials of the tree stage ran on compact-C's scan database with the
+clock gates moved (compact-D with a repair of port registers at the tree
+stage, compact-E without it), and compact-E went on to global route:
+
+=====================================  ================  ================  ================
+Figure (tree stage, ss)                compact-C         compact-D         compact-E
+=====================================  ================  ================  ================
+Clock gates moved beside their tree    none              251               251
+Setup WNS by estimate                  +0.54 ns          +1.48 ns          +1.48 ns
+Hold WNS by estimate                   +0.09 ns          +0.10 ns          +0.09 ns
+Hold buffers                           551               431               382
+clk port registers against the mean    n/a               -0.379, +0.363    -0.379, +0.363
+... after the tree-stage repair        n/a               -0.317, +0.638    not made
+Global-route overflow                  89                not run           61
+=====================================  ================  ================  ================
+
+Lane 2's accumulator no longer binds. Its worst path at compact-E's tree
+stage is lane 3's accumulator at +1.48 ns, with no hold cells.
+
+The port-register repair that the ECO makes after routing (a delay cell at
+an early register, a late register moved up its tree or given a buffer of
+its own) was tried at the tree stage with a 0.3 ns window. Before it, every
+clk port register of compact-D was within 0.38 ns of the mean of all
+registers. The repair gave 49 early registers of the output unit a delay
+cell each and hung 22 late ones of the input unit on two shared clkbuf_8
+taps, and the taps' load made the nets above them later, so the worst
+register ended 0.638 ns late::
+
+    cts: before, 193 port registers on clk at 3.194 to 3.936 ns against the mean 3.573 at the slow corner
+    cts: after, 193 port registers on clk at 3.263 to 4.218 ns against the mean 3.580 at the slow corner
+    cts: 49 port register delay cells, 0 port registers moved up their tree, 22 on 2 clkbuf_8 taps
+
+On compact-A's database, with the tree of release 1.1, the same repair took
+port skew from 0.613 to 0.560 ns and put two registers that had been inside
+the window outside it. So the tree stage makes no port-register repair, and
+the ECO keeps its repairs, measured on the extracted database as sign-off
+measures them, with its 0.4 ns window.
+
 Not checked here: detailed routing, extraction and sign-off of these
 trials. The run records of the compact outline's first run to GDS follow.
