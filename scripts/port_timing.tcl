@@ -44,8 +44,12 @@ foreach corner {slow typical fast} {
         if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
             set group [group_of [regsub {\[\d+\]$} $pin ""]]
             set related $pin
+            set pin_load 0.0
             continue
         }
+
+        # A parent timer adds the pin's own capacitance to the load
+        regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> pin_load
         regexp {timing_type : (\w+);} $line -> type
         regexp {related_pin : "(\w+)";} $line -> related
         regexp {^\s*(\w+_constraint|cell_rise|cell_fall|\w+_transition)\(} $line -> table
@@ -64,7 +68,7 @@ foreach corner {slow typical fast} {
                 dict lappend figures "$group hold $related" [lindex $values 0]
             }
             "rising_edge cell_*" {
-                dict lappend figures "$group output $related" [delay_at $index $values $load]
+                dict lappend figures "$group output $related" [delay_at $index $values [expr {$load + $pin_load}]]
             }
             "*_clock_tree_path cell_rise" {
                 dict lappend figures "$group [lindex [split $type _] 0]_tree $related" [lindex $values 0]
