@@ -39,6 +39,33 @@ Writers and readers:
   output unit reads payload rows 0 to 15 of the low macros through the same
   read port, only while the decoder leaves the edge memory alone.
 
+Placement
+---------
+
+Each macro is placed by the floorplan stage from the wrapper instance that
+holds it. Row macros turn dout1 toward the band between the rows (R0 in
+the south row, MX in the north row), chn_g0 turns it down toward lanes 0
+to 3 and chn_g1 up toward lanes 4 to 7. The tables give each macro's lower
+left and upper right corners in um, in the die's coordinates, for the
+outline of release 1.1 (die 2,650.52 x 1,901.28 um) and for the compact
+outline (die 2,364.86 x 1,697.28 um), as both floorplan stages place them
+from the same synthesis.
+
+=======  ===========  ========================================  ========================================
+Macro    Orientation  Release 1.1 outline                       Compact outline
+=======  ===========  ========================================  ========================================
+sym_b0   R0           275.54, 72.50 to 755.32, 470.00           132.94, 51.80 to 612.72, 449.30
+sym_b1   R0           815.12, 72.50 to 1,294.90, 470.00         672.52, 51.80 to 1,152.30, 449.30
+edg0_lo  R0           1,354.70, 72.50 to 1,834.48, 470.00       1,212.10, 51.80 to 1,691.88, 449.30
+edg0_hi  R0           1,894.28, 72.50 to 2,374.06, 470.00       1,751.68, 51.80 to 2,231.46, 449.30
+chn_g0   MX           815.58, 748.70 to 1,295.36, 1,146.20      672.52, 652.10 to 1,152.30, 1,049.60
+chn_g1   R0           1,355.16, 748.70 to 1,834.94, 1,146.20    1,212.10, 652.10 to 1,691.88, 1,049.60
+apr_g0   MX           275.54, 1,431.80 to 755.32, 1,829.30      132.94, 1,245.50 to 612.72, 1,643.00
+apr_g1   MX           815.12, 1,431.80 to 1,294.90, 1,829.30    672.52, 1,245.50 to 1,152.30, 1,643.00
+edg1_lo  MX           1,354.70, 1,431.80 to 1,834.48, 1,829.30  1,212.10, 1,245.50 to 1,691.88, 1,643.00
+edg1_hi  MX           1,894.28, 1,431.80 to 2,374.06, 1,829.30  1,751.68, 1,245.50 to 2,231.46, 1,643.00
+=======  ===========  ========================================  ========================================
+
 Addresses
 ---------
 

@@ -49,6 +49,11 @@ clean-12    e499442   make signoff, SIGNOFF FAIL          +0.61     0.00  +0.06 
 clean-13    8c9b3fa   make signoff, SIGNOFF FAIL          +0.69     0.00  +0.05     59        0      2,510,817 (51%)
 clean-14    a9ed528   make signoff, SIGNOFF FAIL          +0.63     0.00  +0.05     63        0      2,510,070 (51%)
 clean-15    ab9ec6c   make signoff, SIGNOFF PASS          +0.66     0.00  +0.05     63        0      2,510,445 (51%)
+compact-A   7845d0c+  compact, GRT, 60 um strips          -0.05     0.05  -0.14     113       n/a    2,493,907 (63%)
+compact-B   7845d0c+  compact, GRT, density 0.55          -0.24     0.39  -0.07     215       n/a    2,492,103 (63%)
+compact-C   7845d0c+  compact, GRT, 40 um strips          -0.33     0.87  +0.02     89        n/a    2,491,440 (63%)
+compact-D   7845d0c+  compact, tree, port repair there    +1.48     0.00  +0.10     n/a       n/a    n/a
+compact-E   7845d0c+  compact, GRT, clock gates moved     -0.18     0.18  -0.55     61        n/a    2,489,542 (63%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -68,6 +73,7 @@ the same flow with antenna repair allowed the global route's overflow.
 * grt_clock_rule.rst: the tree's non-default rule and global-route overflow (run route-3)
 * route_first.rst: global and detailed routing, the ECO rounds and the sign-off run on round 6_0 (runs route-4, route-5)
 * signoff_first.rst: the final ECO round and the first whole sign-off run (runs route-6, signoff-1)
+* compact_floorplan.rst: the compact outline's floorplan, density and tree trials at placement, tree and global route (runs compact-A to compact-E)
 * signoff_second.rst: make signoff from a clean clone, and the two-round ECO from the kit's per-corner extraction (runs clean-1, route-7, signoff-2, clean-2, signoff-3)
 * signoff_third.rst: make signoff from an empty build with the new tree, and the earlier tree beside it (runs clean-3, clean-4), with the final tree and the worst slack by path class
 * cts_trunk.rst: the clock tree read by branch and level, and ten attempts at its insertion delay (runs tree-1 to tree-10; tree-10 adopted)
