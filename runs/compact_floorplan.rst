@@ -111,5 +111,29 @@ the window outside it. So the tree stage makes no port-register repair, and
 the ECO keeps its repairs, measured on the extracted database as sign-off
 measures them, with its 0.4 ns window.
 
-Not checked here: detailed routing, extraction and sign-off of these
-trials. The run records of the compact outline's first run to GDS follow.
+Routing trial
+-------------
+
+Compact-E went on through detailed routing and two ECO rounds with the
+flow's own extraction, and was stopped in its second round once the
+release run had started. Its global route read -0.18 ns of setup and
+-0.55 ns of hold by the router's own parasitics, where the placement
+estimate on the same database read +0.08 ns of hold; the extraction after
+detailed routing judged it:
+
+=================================================  ==============  ==============
+Figure (flow extraction, ss setup, ff hold)        ECO round 6_0   ECO round 6_1
+=================================================  ==============  ==============
+Detailed-route violations                          0               n/a
+Setup WNS before the round's repairs               +0.227 ns       +0.776 ns
+Hold WNS before, after the round's hold repair     -0.768, +0.066  +0.057, +0.067
+Slew and capacitance violations before repair      1,569           13
+clk port registers against the mean (3.50 ns)      -0.354, +0.310  -0.370, +0.295
+=================================================  ==============  ==============
+
+In release 1.1 (clean-15) the same rounds read -0.345 and +0.659 ns of
+setup. No port register was outside the ECO's 0.4 ns window, so the ECO made
+no port-register repair.
+
+Not checked here: the last ECO round, GDS and sign-off of these trials. The
+run records of the compact outline's first run to GDS follow.

@@ -53,7 +53,7 @@ compact-A   7845d0c+  compact, GRT, 60 um strips          -0.05     0.05  -0.14 
 compact-B   7845d0c+  compact, GRT, density 0.55          -0.24     0.39  -0.07     215       n/a    2,492,103 (63%)
 compact-C   7845d0c+  compact, GRT, 40 um strips          -0.33     0.87  +0.02     89        n/a    2,491,440 (63%)
 compact-D   7845d0c+  compact, tree, port repair there    +1.48     0.00  +0.10     n/a       n/a    n/a
-compact-E   7845d0c+  compact, GRT, clock gates moved     -0.18     0.18  -0.55     61        n/a    2,489,542 (63%)
+compact-E   7845d0c+  compact, to ECO 6_1, then stopped   +0.78     0.00  +0.06     61        0      n/a
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
