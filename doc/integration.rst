@@ -6,12 +6,16 @@ group. Each copy is a hard block with its own clock trees, power grid and ten
 SRAM macros. Its ports and registers are described in the Jalap-FEC
 interface document, and its memories in the Jalap-FEC memory map.
 
-Every figure below comes from the final database of run clean-15 (commit
-ab9ec6c, SIGNOFF PASS, with its release check at 2941cfe), the release run
-of release 1.1, and the parasitics of that run's sign-off extraction,
-unless another source is named. Release 1.0's figures (run clean-5) are in
-the history of this document at commit 5e75fcb. ``make handoff`` writes the views, and the
-scripts named in each section give the figures again from any database.
+Every figure below for the 48% outline comes from the final database of
+run clean-15 (commit ab9ec6c, SIGNOFF PASS, with its release check at
+2941cfe), the release run of release 1.1, and the parasitics of that run's
+sign-off extraction, unless another source is named. Run clean-16 (commit
+84c3906, release 1.2) rebuilt the same databases with the same figures, and
+the hand-off views and their probes are clean-16's. The compact outline has
+a section of its own (Compact outline). Release 1.0's figures (run clean-5) are in
+the history of this document at commit 5e75fcb. ``make handoff`` writes the
+views, and the scripts named in each section give the figures again from
+any database.
 
 Outline and pins
 ----------------
@@ -143,26 +147,31 @@ Port timing
 Every output comes straight from a register, and no input reaches an output
 without one. The Liberty views give each port's timing against its clock pin
 with the tree included: clock-to-output arcs start at the clock pin, and
-setup and hold arcs are measured there. A probe on the views of run clean-2
-(the earlier tree) at ss with the derates off found the setup and hold arcs
-of ``dec_ready`` and ``apb_psel`` equal to the block's flat timing to
-0.1 ps, and a parent timer reading the view put ``dec_valid`` 7.57 ns after
-the clk pin, of which 5.18 ns was the tree; that probe was not repeated on
-the release views. The table gives the range over each group's pins in ns,
-for outputs at the 10 fF load used in sign-off.
+setup and hold arcs are measured there. The views are written with no load
+on the outputs, since the parent adds its own. ``scripts/view_probe.tcl``,
+which ``make handoff`` runs on each view in a session of its own, reads the
+view in a parent session and compares it with the block's flat timing on the
+netlist and SPEF, derates off. On the views of run clean-16 (release 1.2,
+whose databases equal clean-15's) the setup and hold arcs of ``dec_ready``,
+``apb_psel`` and ``sym_valid`` and the clock-to-output arcs of ``dec_valid``,
+``dec_last``, ``apb_pready`` and ``sym_ready`` agree with flat timing within
+0.4 ps at every corner. The views of clean-15 had carried sign-off's 10 fF on
+every output, so a parent read ``dec_valid`` 53 ps and ``apb_pready`` 105 ps
+late at ss. The table gives the range over each group's pins in ns, for
+outputs at 10 fF of the parent's plus the pin's own capacitance.
 
 =================  =====  ======  ================  ================  ================
 Ports              Clock  Arc     ss                tt                ff
 =================  =====  ======  ================  ================  ================
 ``sym_*`` inputs   clk    setup   -2.686 to 0.818   -1.585 to 0.229   -1.080 to 0.069
 ``sym_*`` inputs   clk    hold    1.645 to 2.872    1.073 to 1.678    0.725 to 1.116
-``sym_ready``      clk    output  5.564 to 5.638    3.042 to 3.107    1.995 to 2.036
+``sym_ready``      clk    output  5.491 to 5.564    3.001 to 3.060    1.965 to 2.000
 ``dec_ready``      clk    setup   0.888 to 0.983    0.209 to 0.288    0.027 to 0.119
 ``dec_ready``      clk    hold    1.892 to 2.317    1.177 to 1.406    0.821 to 0.946
-``dec_*`` outputs  clk    output  5.557 to 6.359    3.010 to 3.479    1.963 to 2.264
+``dec_*`` outputs  clk    output  5.764 to 6.390    3.151 to 3.505    2.064 to 2.286
 ``apb_*`` inputs   pclk   setup   -0.486 to 2.681   -0.352 to 1.215   -0.273 to 0.695
 ``apb_*`` inputs   pclk   hold    -0.668 to 0.625   -0.264 to 0.419   -0.109 to 0.308
-``apb_*`` outputs  pclk   output  2.594 to 2.831    1.428 to 1.543    0.957 to 1.031
+``apb_*`` outputs  pclk   output  2.583 to 2.784    1.412 to 1.508    0.937 to 1.004
 =================  =====  ======  ================  ================  ================
 
 ``scripts/port_timing.tcl`` lists these groups, the scan and reset pins and
@@ -174,12 +183,10 @@ Note these points on the views:
 - The arcs carry no on-chip variation derate. The parent applies its own,
   which then acts on the block's tree as it does on its own cells.
 - A parent timer adds each output pin's capacitance (the block's own wire
-  to the pin) to the load that it looks up in the arc. In a probe on the
-  views of clean-2 at ss with 10 fF (0.115 pF on ``dec_valid`` and
-  0.131 pF on ``dec_last`` there) this read ``dec_valid`` 53 ps and
-  ``apb_pready`` 107 ps later than the block's flat timing, which is
-  pessimistic for setup and optimistic for hold by that much. The probe was
-  not repeated on the release views.
+  to the pin, 105.4 fF on ``dec_valid`` at ss) to the load that it looks up
+  in the arc, which is right. At 10 fF of the parent's the view then reads
+  ``dec_valid`` within 3.2 ps of flat timing at ss, and every other probed
+  output within 1 ps (``view_probe`` figures of clean-16).
 - The views are written in func mode. Shift is timed with the hand-off SDC
   on the netlist and SPEF.
 
@@ -269,6 +276,103 @@ File                         Contents
 ===========================  =============================================================
 
 The outline above is the floorplan's and is unchanged by routing.
+
+Compact outline
+---------------
+
+The compact outline (``jalap_fec_compact``) is the same block, with the same
+ports, clocks, modes and targets, in a smaller die. Its figures come from
+the final database of run clean-16 (commit 84c3906, SIGNOFF PASS, release
+1.2) and that run's sign-off extraction. ``make handoff`` writes its views
+into ``build/compact/handoff/``, under the same file names as above; the
+cell is ``jalap_fec`` in both, so a parent uses one outline or the other.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 2,364.86 x 1,697.28 um (4,013,830 um2), with a
+core of 2,344.62 x 1,675.52 um placed 10.12 um in from the west edge and
+10.88 um up from the south edge. The pins are on the same edges as in the
+48% outline, at these positions along their edge (from the south-west
+corner, in um):
+
+============================================  ======  =====  ===================
+Pins                                          Edge    Layer  Placed between
+============================================  ======  =====  ===================
+``sym_*`` (38)                                west    met3   423.98 and 449.14
+``dec_*`` (11)                                east    met3   844.90 and 851.70
+``apb_*`` (81)                                south   met2   20.93 and 122.13
+``scan_in*``, ``scan_en``, ``test_mode``      south   met2   618.01 and 666.77
+``scan_out*``                                 south   met2   1,697.17 and 1,703.61
+``clk``, ``rst_n``, ``pclk``, ``prst_n``      south   met2   1,181.05 and 1,183.81
+============================================  ======  =====  ===================
+
+The APB pins stand two met2 tracks apart (0.92 um), against three in the
+48% outline. The power grid has the same layers, widths and pitches as
+above; 61 VPWR and 62 VGND straps on met5 run the full die width and are
+the supply pins.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Each copy draws 97.34 mW at tt on the testbench's workload, counted as
+above: the macros 58.01 mW, the clock network 16.07 mW, the registers
+12.53 mW and other logic 10.73 mW, with 0.10 mW of leakage. Four copies
+draw about 389 mW. Static IR drop was signed off at 0.030% (0.544 mV) on
+VPWR and 0.030% (0.546 mV) on VGND with the grid fed over all its met5
+pins. Fed from both ends of its straps, with 0.89 mA a strap over 42.1 ohm
+(2,364.86 um of 1.6 um met5), the middle of a strap sits about 4.7 mV
+(0.26%) below its ends, as in the 48% outline.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+From ``scripts/clock_insertion.tcl`` on the compact database with its
+hand-off SPEF, one session a corner, in ns from an ideal edge at the pin:
+
+=====  ======  =========  ======  =====  =======
+Clock  Corner  Sinks      Least   Mean   Largest
+=====  ======  =========  ======  =====  =======
+clk    ss      registers  3.099   3.479  3.825
+clk    ss      macros     3.676   3.939  4.159
+clk    tt      registers  1.749   1.945  2.165
+clk    tt      macros     2.056   2.202  2.333
+clk    ff      registers  1.169   1.290  1.424
+clk    ff      macros     1.365   1.450  1.529
+pclk   ss      registers  1.457   1.571  1.662
+pclk   tt      registers  0.832   0.900  0.955
+pclk   ff      registers  0.563   0.607  0.644
+=====  ======  =========  ======  =====  =======
+
+The clk tree is 0.34 ns shorter at ss than in the 48% outline, and its
+largest register figure is no longer the reset synchronizer's, which the
+compact outline holds to the port registers' window.
+
+Port timing
+~~~~~~~~~~~
+
+Setup and hold arcs and clock-to-output delays in ns at the clock pin, as
+above, from the compact views of clean-16. ``view_probe`` found every
+probed arc within 0.3 ps of flat timing at every corner, and outputs at
+10 fF of the parent's within 1.0 ps.
+
+=================  =====  ======  ================  ================  ================
+Ports              Clock  Arc     ss                tt                ff
+=================  =====  ======  ================  ================  ================
+``sym_*`` inputs   clk    setup   -2.373 to 1.369   -1.405 to 0.490   -0.962 to 0.207
+``sym_*`` inputs   clk    hold    1.225 to 2.513    0.840 to 1.468    0.576 to 0.993
+``sym_ready``      clk    output  4.869 to 4.884    2.670 to 2.702    1.753 to 1.769
+``dec_ready``      clk    setup   1.393 to 1.625    0.501 to 0.564    0.236 to 0.249
+``dec_ready``      clk    hold    1.078 to 1.567    0.727 to 0.974    0.537 to 0.677
+``dec_*`` outputs  clk    output  4.476 to 5.355    2.432 to 2.919    1.607 to 1.897
+``apb_*`` inputs   pclk   setup   0.105 to 2.728    -0.100 to 1.204   -0.121 to 0.670
+``apb_*`` inputs   pclk   hold    -0.720 to 0.762   -0.233 to 0.486   -0.076 to 0.350
+``apb_*`` outputs  pclk   output  2.780 to 3.076    1.529 to 1.675    1.012 to 1.100
+=================  =====  ======  ================  ================  ================
+
+At ss the decoded outputs come 1.0 to 1.3 ns earlier than in the 48%
+outline, 0.34 ns of it from the shorter tree. The stand-alone SDC of each mode is written and
+read back as above, against the compact outline's own reference arrivals.
 
 Macro estimates
 ---------------

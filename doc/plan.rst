@@ -522,7 +522,16 @@ Placement density                           0.42                    0.45
   carries the same current over a fifth less area.
 - The clock tree keeps its three branches from the clk pin in the middle
   of the south edge. The far corners of the core are 2,860 um from the pin
-  by Manhattan distance, against 3,200 um in the 48% outline.
+  by Manhattan distance, against 3,200 um in the 48% outline. Each clock
+  gate stands beside the first buffer of the tree that it drives, so that a
+  branch's clkbuf_16 and not the gate's own output drives the wire between
+  them; in the first trials a lane gate 476 um from its tree put hold delay
+  cells on that lane's accumulator paths.
+- The reset synchronizers count among the port registers, whose clock the
+  ECO holds within 0.4 ns of the mean, since they set shift port skew
+  (1.145 ns against 1.2 ns in release 1.1).
+- Hold is repaired to 0.065 ns in the ECO, so that the compact outline's
+  func hold stays at least release 1.1's +0.052 ns.
 
 Size and timing
 ---------------
