@@ -6,55 +6,78 @@ demaps them with a-priori feedback from a rate-1/2 repeat-accumulate decoder
 of eight lanes, runs six outer iterations and returns the 1,024 payload bits
 a byte at a time. The block is built for sky130hd at 80 MHz, with ten
 `sky130_sram_1kbyte_1rw1r_32x256_8` macros in place of the five withdrawn
-512x32 macros of the earlier plan.
+512x32 macros of the earlier plan. It comes in two outlines from the same
+RTL, constraints and testbench: `jalap_fec`, the outline of release 1.1
+(1.4:1 at 48% starting utilization), and `jalap_fec_compact` (1.4:1 at 60%),
+which `make ... OUTLINE=compact` builds.
 
-![Routed layout, run clean-15 (release 1.1): cells in blue, macros in grey](runs/power_clean15.png)
+![Routed layout of the compact outline, run clean-16 (release 1.2): cells in blue, macros in grey](runs/layout_compact.png)
 
-Release 1.1 stands at run clean-15: `make -j 2 signoff SIGNOFF_FLAGS="-j 8 --record"`,
-one command from an empty build in a fresh clone of commit ab9ec6c beside
-the project's own checkout, rebuilt the level from the RTL to GDS, judged
-it and ran the project's scripts and the whole reset sweep. Its sign-off
-run ended **SIGNOFF PASS**, with lock applied, in both modes at every
-corner, at **97.01 mW** a copy against the goal of at most 100 mW, and
-the project's scripts passed. Its `runs/signoff.csv` was committed as
-2941cfe, and the release check on the same databases ended SIGNOFF PASS
-("Release 1.1" below). Release 1.0 stands at commit 5e75fcb (run clean-5,
-118.9 mW).
+Release 1.2 stands at run clean-16: `make -j 3 signoff SIGNOFF_FLAGS="-j 8 --record"`,
+one command from an empty build in a fresh clone of commit 84c3906 beside
+the project's own checkout, rebuilt both outlines from the RTL to GDS,
+judged each and ran the project's scripts on each and the whole reset
+sweep. Both sign-off runs ended **SIGNOFF PASS**, with lock applied, in both
+modes at every corner: `jalap_fec_compact` in a die of **4,013,830 um2**
+(goal at most 4,015,000) at **97.34 mW** a copy, and `jalap_fec` with every
+figure but the simulation time equal to release 1.1's run clean-15
+(97.01 mW). Their
+`runs/signoff.csv` was committed as 03fcc8a, and the release check of each
+outline on the same databases ended SIGNOFF PASS with the release flag ("Release 1.2" below).
+Release 1.1 stands at commit ab9ec6c (run clean-15) and release 1.0 at
+5e75fcb (run clean-5).
 
-The pending list is empty. The locked limits hold the outline as a goal
-(die area at most 5,040,000 um2) and the power goal (at most 100 mW).
-Figures in the table come from run clean-15 at commit ab9ec6c unless
-another source is named; release 1.0's are in `runs/signoff_fourth.rst`
-and, by group, in `runs/power_recovery.rst`.
+The pending list is empty. Each outline has its own locked limits, which
+differ only in the outline goal (die area at most 5,040,000 um2 for
+`jalap_fec`, 4,015,000 um2 for `jalap_fec_compact`); both hold power at
+most 100 mW. Figures in the table come from run clean-16 at commit 84c3906
+unless another source is named; release 1.1's were the same in run
+clean-15, and release 1.0's are in `runs/signoff_fourth.rst`.
 
 ## Targets and results
 
-| Target (specification) | Result | Source |
-|---|---|---|
-| clk 12.5 ns, setup at ss with 5% OCV, func | +0.658 ns worst slack (at least +0.5 kept for release 1.1) | clean-15, slack |
-| Hold at ss, tt and ff, func | +0.052 ns worst slack (ff; at least +0.05 kept) | clean-15, slack |
-| Shift at 40 ns, setup, hold and removal | setup +10.39 ns, hold +0.052 ns, removal +0.187 ns (ff, `prst_n` to `registers.running_synchronizer.q`; at least +0.03 kept) | clean-15, slack |
-| pclk 25 ns, asynchronous to clk | 78 crossings, each with its listed scheme | clean-15, crossings |
-| Slew, capacitance, fanout | 0 misses in both modes at every corner | clean-15, electrical |
-| Clock tree | port skew 0.266 ns against 0.5 (ss); clock slew 124.1 ps against 150 (tt); mean clk insertion delay 3.82 ns at ss, 2.12 at tt, 1.40 at ff, pclk 1.44 ns at ss | clean-15, clocks and timing |
-| Signals on met1 to met4, grid on met4 and met5 | 0 router violations, 2,775,640 um of signal wire, none on met5 | clean-15, routing |
-| DRC and LVS | 0 markers from the kit's deck (236 rules); LVS clean over 426,607 instances, SRAMs as black boxes | clean-15, drc and lvs |
-| Antenna rules | no violation | clean-15, antenna |
-| Static IR drop at most 3% per rail | 0.032% (0.571 mV) at 97.0 mW, grid fed over its met5 pins, macros at 5 mW each | clean-15, power and ir |
-| Power at tt on the workload, each macro at 5 mW on top of its Liberty power; at most 100 mW (release 1.1) | 97.01 mW (118.9 mW in clean-5, release 1.0) | clean-15, power and goals |
-| Burst cycle count at most 7,800 | 6,886 | clean-15, bench and goals |
-| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | memory latency bench, clean-15 |
-| No 512x32 macro, at most ten macros | ten 256x32 macros, no 512x32, in the final netlist | macro count, clean-15 |
-| Outline 1.4:1 at 48% starting utilization; die at most 5,040,000 um2 | 2,630.28 x 1,879.52 um core (1.399:1), 5,039,381 um2 die, 50.8% routed | floorplan check, clean-15; clean-15, placement and goals |
-| Edges: symbols west, decoded east, APB and scan south | as planned | floorplan check, clean-15 |
-| Planned size about 52,000 cells (the plan's correction of the first estimate of 37,000; the locked ceiling is 74,000) | 52,075 cells at synthesis, 62,833 placed with scan, tree, repair and diodes | clean-15, size and placement; the plan gives the reason |
-| Eight scan chains, clk and pclk apart | shift simulation passes on the final netlist, and fails with a chain cut | scan shift script, clean-15 |
-| Four-state reset simulation | no control output unknown after reset | four-state script, clean-15 |
-| Resets at every clk and pclk cycle of a transfer | 333 of 333 points pass; a register block that asks for no reload after a clk reset fails | reset sweep, clean-15 |
-| Testbench, twelve runs bit-exact against the model | all pass on the RTL, and on the synthesised and final netlists from four starts each | clean-15, bench and gatesim |
-| Coverage at least 90% of lines and branches | 100% lines, 99.4% branches | clean-15, coverage |
-| Mutants: 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | clean-15, mutants |
-| Equivalence of the final netlist | with the synthesised netlist proved (9,696 next states, 9,676 registers' clocks and resets); with the RTL proved but for 48 of 9,819 registers' next states, which rest on 64 random runs of 20,000 cycles | clean-15, equiv and rtl |
+| Target (specification) | `jalap_fec_compact` | `jalap_fec` | Source |
+|---|---|---|---|
+| clk 12.5 ns, setup at ss with 5% OCV, func | +0.738 ns (at least +0.5 kept) | +0.658 ns | slack |
+| Hold at ss, tt and ff, func | +0.067 ns (ff) | +0.052 ns (ff) | slack |
+| Shift at 40 ns: setup, hold, removal | +10.36, +0.067, +0.244 ns | +10.39, +0.052, +0.187 ns | slack |
+| pclk 25 ns, asynchronous to clk | 78 crossings, each with its listed scheme | the same | crossings |
+| Slew, capacitance, fanout | 0 misses in both modes at every corner | the same | electrical |
+| Port skew at ss (func 0.5 ns, shift 1.2 ns) | 0.371 ns, shift 0.380 ns | 0.266 ns, shift 1.145 ns | clocks |
+| Clock slew at most 150 ps | 129.1 ps (tt) | 124.1 ps (tt) | clocks |
+| Mean clk insertion delay, ss, tt, ff | 3.48, 1.94, 1.29 ns (pclk 1.57 ns at ss) | 3.82, 2.12, 1.40 ns (pclk 1.44 ns) | clocks |
+| Signals on met1 to met4, grid on met4 and met5 | 0 router violations, 2,812,487 um of wire, none on met5 | 0, 2,775,640 um | routing |
+| DRC and LVS | 0 markers (236 rules); LVS clean over 293,147 instances, SRAMs as black boxes | 0 markers; LVS clean over 426,607 instances | drc and lvs |
+| Antenna rules | no violation | no violation | antenna |
+| Static IR drop at most 3% per rail | 0.030% (0.546 mV) | 0.032% (0.571 mV) | ir |
+| Power at tt on the workload, macros at 5 mW each on top of their Liberty power; at most 100 mW | 97.34 mW | 97.01 mW | power and goals |
+| Burst cycle count at most 7,800 | 6,886 | 6,886 | bench and goals |
+| Read latency of every memory one cycle | 1 cycle, all five memories and both banks | the same | memory latency bench |
+| No 512x32 macro, at most ten macros | ten 256x32 macros in the final netlist | the same | macro count |
+| Outline 1.4:1; die at most the outline goal | 2,344.62 x 1,675.52 um core (1.399:1, 60%), die 2,364.86 x 1,697.28 um = 4,013,830 um2, 63.5% routed | 2,630.28 x 1,879.52 um core (48%), die 5,039,381 um2, 50.8% routed | floorplan check; placement and goals |
+| Edges: symbols west, decoded east, APB and scan south | as planned | as planned | floorplan check |
+| Planned size about 52,000 cells (locked ceiling 74,000) | 52,075 at synthesis, 63,551 placed | 52,075, 62,833 placed | size and placement |
+| Eight scan chains, clk and pclk apart | shift simulation passes on the final netlist, and fails with a chain cut | the same | scan shift script |
+| Four-state reset simulation | no control output unknown after reset | the same | four-state script |
+| Resets at every clk and pclk cycle of a transfer | 333 of 333 points pass (RTL, run once); a register block that asks for no reload fails | | reset sweep |
+| No mixed configuration committed | 640 points pass; a sink that takes its fields from two moments fails at 13 | | mixed-configuration test, `make ci` |
+| Testbench, twelve runs bit-exact against the model | all pass on the RTL and on the synthesised and final netlists | the same | bench and gatesim |
+| Coverage at least 90% of lines and branches | 100% lines, 99.4% branches | the same | coverage |
+| Mutants: 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | the same | mutants |
+| Equivalence of the final netlist | with the synthesised netlist proved (9,696 next states); with the RTL proved but for 48 of 9,819 registers' next states, which rest on random runs | the same | equiv and rtl |
+
+The margins that release 1.2 keeps, at sign-off of run clean-16:
+
+| Margin | Kept | `jalap_fec_compact` | `jalap_fec` |
+|---|---|---|---|
+| Setup at ss | at least +0.5 ns | +0.738 ns, lane 3's accumulator (`core/backward_check[5]` to `accumulator.entry[2]`) | +0.658 ns, lane 6's accumulator |
+| Func hold | at least +0.05 ns, and the compact outline at least release 1.1's +0.052 | +0.067 ns at ff, a window-buffer entry's scan input | +0.052 ns at ff, `chn_pair.read_data_1[1]`'s scan input |
+| Shift removal | at least +0.03 ns | +0.244 ns at ff, `prst_n` to `registers.config_source.acknowledge_synchronizer.q` | +0.187 ns at ff |
+| Clock slew | at least 5 ps under 150 | 129.1 ps | 124.1 ps |
+| Shift port skew | the compact outline at most release 1.1's 1.145 ns | 0.380 ns | 1.145 ns (`clk_reset.second_stage`) |
+
+The binding path of each check, mode and corner, with its class, is in each
+run's margin report and in `runs/signoff_release12.rst`.
 
 Macro timing rests on the macro's typical view with a 10% derate, and its
 power on the 5 mW per macro of the specification, so every figure through a
@@ -67,8 +90,10 @@ it for power, each change naming its reason from the power report of run
 clean-5: a clock gate on each macro port in the SRAM wrapper (8f0a682,
 with its enables taken ahead of `test_mode` at ce9628a), and five clock
 gates inside each lane (0b86b19, taken out again at 7bac04a after run
-clean-6). The RTL of release 1.1 is that of 7bac04a; no commit after it
-changes the RTL, the testbench or the test inputs.
+clean-6). The RTL of releases 1.1 and 1.2, and of both outlines, is that of
+7bac04a; no commit after it changes the RTL or the locked testbench and
+test inputs. Release 1.2 adds a test of its own (`make mixed-configuration`)
+and a test input for the floorplan check, each in a new file.
 
 ## Layout of the repository
 
@@ -79,9 +104,9 @@ changes the RTL, the testbench or the test inputs.
 | `model/` | bit-exact reference model, case generator, BER run |
 | `tests/cases/` | burst, multiplier and demapper vectors made by the model, deliberately broken test inputs |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages |
+| `flow/` | ORFS synthesis settings, the project's own Tcl stages, and the compact outline's settings (`outline_compact.tcl`) |
 | `scripts/` | memory latency, port clock gate, four-state, scan shift and floorplan checks, tree and power reports |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both outlines (`jalap_fec.toml`, `jalap_fec_compact.toml`, with their common part), the locked limits and the pending list |
 | `doc/` | specification, interface, memory map, review table, integration notes |
 | `runs/` | run table and run records |
 
@@ -89,7 +114,7 @@ changes the RTL, the testbench or the test inputs.
 
 The project needs the machine's `signoff` command (version 1.6d), which is
 its sign-off: only SIGNOFF PASS counts as signed off. It also uses
-OpenROAD-flow-scripts and OpenROAD, Yosys with read_slang, Verilator 5.046,
+OpenROAD-flow-scripts, OpenROAD and its timer `sta` (the view probe), Yosys with read_slang, Verilator 5.046,
 Icarus Verilog 13 (the four-state simulation, and the memory latency and
 port clock gate benches, whose stimulus Verilator would order ahead of a
 gated clock's edge), KLayout, the sky130A PDK with its SRAM macros, and
@@ -101,19 +126,21 @@ The test command, which CI runs, is
 
     make ci
 
-It passed from a clean clone with an empty HOME on commit 3a7b7a7
-(release 1.1's README) in 12 minutes, with its seven targets side by side
-(`make -j 5` inside `make ci`), and took 18 minutes on an otherwise idle
-machine at release 1.0's commit 5e75fcb. It runs the model's own tests, the
+It passed from a clean clone with an empty HOME on commit 95b8807, the
+first with the compact outline, in 13 minutes (789 s) with its nine targets
+side by side (`make -j 6` inside `make ci`) while other runs held half of
+the machine. It runs the model's own tests, the
 testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
 read-latency bench (and its broken copy, which must fail), the port clock
 gate bench (and a wrapper without the gates, which must fail), the window
-buffer bench (and an entry on the inverted clock, which must fail), the four-state
-reset simulation (and its broken copy), and the flow through placement with
-the floorplan check and `signoff run --early` on the placed database. The
-bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
-`+test=transfer_cut,reset_sweep +sweep_stride=23`.
+buffer bench (and an entry on the inverted clock, which must fail), the
+four-state reset simulation (and its broken copy), the mixed-configuration
+test (and its mixing sink, which must fail), and the flow of each outline
+through placement with the floorplan check (and a die grown past the
+outline goal, which must fail) and `signoff run --early` on the placed
+database. The bench's reset sweep runs 15 of its 333 points there, every
+23rd, in the run `+test=transfer_cut,reset_sweep +sweep_stride=23`.
 
 | Target | What it does |
 |---|---|
@@ -121,13 +148,44 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
 | `make bench` | the testbench under `signoff` |
 | `make latency`, `make macro-gate`, `make window-buffer`, `make four-state` | the memory, port clock gate, window buffer and reset checks |
 | `make reset-sweep` | all 333 points of the reset sweep, and a broken register block, which must fail |
-| `make flow-place` | synthesis, floorplan, power grid and placement |
+| `make flow-place` | synthesis, floorplan, power grid and placement; add `OUTLINE=compact` for the compact outline, in `build/compact/` |
+| `make mixed-configuration` | 640 points of CTRL writes and resets across the configuration transfer with HOLD set, each commit checked in the clk domain, and a sink that mixes two moments, which must fail |
 | `make flow-gds` | scan, clock trees, global and detailed routing, extraction, three ECO rounds and GDS |
-| `make signoff` | everything above from a clean build, then `signoff run` in both modes at every corner, the tree and path-class reports, the flow's own timing report on the last ECO round in both modes, the scan shift simulation (and a cut chain, which must fail), the four-state, memory and port clock gate checks, the macro count, the floorplan check on the final database and the whole reset sweep |
-| `make handoff` | GDS, LEF abstract, Liberty views for ss, tt and ff (one session each), netlist, SPEF of each corner from the sign-off run, and a stand-alone SDC of each mode read back in a plain session, in `build/handoff/` |
+| `make signoff` | for both outlines side by side (`make -j 3 signoff`), everything above from a clean build, then `signoff run` in both modes at every corner, the tree and path-class reports, the flow's own timing report on the last ECO round in both modes, the scan shift simulation (and a cut chain, which must fail), the four-state, memory and port clock gate checks, the macro count, the floorplan check on the final database and the whole reset sweep |
+| `make handoff` | for both outlines, GDS, LEF abstract, Liberty views for ss, tt and ff (one session each, with no output load), netlist, SPEF of each corner from the sign-off run, and a stand-alone SDC of each mode read back in a plain session, in `build/handoff/` and `build/compact/handoff/`; then each view's arcs against flat timing (`scripts/view_probe.tcl`), and the slow view read as the fast one, which must fail |
 
 ## Closed
 
+- Release 1.2: the compact outline `jalap_fec_compact` signed off at its
+  own outline goal (die 4,013,830 um2 against 4,015,000, 20.4% less than
+  release 1.1's) with every target and margin of release 1.1 met, and
+  `jalap_fec` signed off again from the same commit with the same figures
+  (run clean-16, `runs/signoff_release12.rst`).
+- The compact floorplan, designed from the data flow (plan, Compact
+  outline): rows of four and the channel pair kept, strips of 40 um
+  along the south and north edges so the bands are 196 and 203 um, APB pins
+  at two met2 tracks, density 0.45 and read buffers on the channel pair.
+  It was reviewed against the requirements (design review, rows 27 to 33)
+  and judged at placement, tree and global route before routing (runs
+  compact-A to compact-E, `runs/compact_floorplan.rst`).
+- Tree stage of the compact outline: each clock gate moves beside the
+  buffer that it drives. Setup at the tree stage went from +0.54 to
+  +1.48 ns and hold buffers from 551 to 382 (compact-C against compact-E).
+- The reset synchronizers count among the compact outline's port
+  registers, so the ECO holds them to its window: shift port skew 0.380 ns
+  against release 1.1's 1.145 ns.
+- Hand-off views written with no output load, and each view's arcs held to
+  flat timing by `scripts/view_probe.tcl` in `make handoff`, with a wrong
+  corner that must fail. On the views of run clean-16 every probed arc
+  agrees with flat timing within 0.4 ps in both outlines, and outputs at
+  10 fF of the parent's within 3.2 ps; the control failed on every arc.
+- The mixed-configuration test (`make mixed-configuration`, in CI): a mix
+  committed and replaced while HOLD is set is caught, where the reset sweep
+  misses it.
+- Each run's margin report names the binding path of every check, mode and
+  corner, with its class.
+- The floorplan check holds each outline's die to its own outline goal,
+  and fails on a die three sites wider.
 - Port clock gates on the ten macros (plan, Memories, Port clock gates),
   reviewed with their own cases (design review, rows 23 to 26) and held by
   `make macro-gate`, which fails on a wrapper without them. In runs clean-6
@@ -193,43 +251,99 @@ bench's reset sweep runs 15 of its 333 points there, every 23rd, in the run
   unclocked through the gate enable held at 0 by case analysis. Each was
   run on its own database (the placed one and the routed one); the two
   were not compared on one database.
-- Margins at sign-off of release 1.1 (clean-15): func hold +0.052 ns at ff
-  (`core/lanes[4].lane_unit/accumulator.boundary[0][5]` to
-  `chn_pair.read_data_1[1]`'s scan input) against the +0.05 ns kept;
-  shift port skew at ss 1.145 ns against its limit of 1.2
-  (`clk_reset.second_stage`), on which no margin is set. Shift removal
-  (+0.187 ns), clock slew (124.1 ps) and setup (+0.658 ns) keep wider
-  margins.
-- The port registers' clock repairs (a late register's own buffer, an
-  early one's delay cell) and the registers on trunk nets are still made
-  in the ECO on the routed database, not in the tree stage; only the leaf
-  moves, regrouping and cuts were moved there. The ECO's port measure
-  uses procedures of the sign-off installation that the SDC sources
-  (`::clock_arrival::latencies`, `at_vertex`, `active_edge`, `macros`);
-  their names are not in its help beyond `at_mean_arrival` and
-  `mean_clock_arrival`, so a later version of the command may change
-  them.
+- Release 1.1's outline keeps its thin margins in release 1.2, since its
+  settings stay as they are: func hold +0.052 ns at ff against the +0.05 ns
+  kept, and shift port skew 1.145 ns against its limit of 1.2 at
+  `clk_reset.second_stage`, on which no margin is set. The compact
+  outline's remedies (hold repaired to 0.065 ns, the reset synchronizers
+  among the port registers, clock gates beside their trees) were not
+  applied to it.
+- The port registers' clock repairs stay in the ECO on the routed database.
+  At the tree stage, on placement estimates, the same repairs made port
+  skew worse on the compact tree (the worst register from 0.363 to
+  0.638 ns late, run compact-D), so the tree stage makes none. The ECO's
+  port measure uses procedures of the sign-off installation that the SDC
+  sources (`::clock_arrival::latencies`, `at_vertex`, `active_edge`,
+  `macros`); their names are not in its help beyond `at_mean_arrival` and
+  `mean_clock_arrival`, so a later version of the command may change them.
+- The compact outline's die is 1,170 um2 (0.03%) under its goal. The core
+  follows the synthesized area, so 0.39% more cells would put it over; the
+  floorplan check in CI would then fail.
+- The compact outline's global route overflowed 67 in G-cells that the
+  dout1 edges of the south row and of chn_g1 cut, the same kind as release
+  1.1's 63; detailed routing left no violation in either.
 - Three mutants of the draw over all modules and one in control logic
-  survive in clean-15 (`demap.memory_apriori` stuck at 1, one
+  survive in clean-15 and clean-16 (`demap.memory_apriori` stuck at 1, one
   window-buffer entry on the inverted clock, `v_finished` held one cycle,
   and lane 2's start-metric load), each argued in the design review
   (Testbench gaps) as showing nothing at the ports; the arguments rest on
   reading the RTL, not on proofs.
 - The reset sweep's status-transfer window ends 7 to 24 ns after the last
   whole status transfer that it covers, so its margin at that end is thin.
-  Its no-mixed-configuration check rests on CONFIG reads and the next
-  burst's bytes, so a mix committed and replaced before the next burst
-  starts, while HOLD is set, could go unseen.
+- The mixed-configuration test simulates without cell delays, so a sink
+  that samples its word before the request is synchronized commits a mix
+  only through skew or metastability, which it cannot show (sign-off's
+  crossing check covers that scheme). It steps the disturbance in 2.05 ns,
+  reads the committed value through the internal names
+  `registers.config_hold` and `config_iterations`, cannot tell a mix that
+  equals an allowed value, and decodes only with ITERATIONS 1 and 2.
 - IR drop is judged with the grid fed over all its met5 pins at an ideal
   supply. Fed from the strap ends, as the parent must, an estimate adds
-  about 0.26% at 97 mW (integration notes).
-- Two probes in the integration notes (view arcs against flat timing, and
-  the output pin load) were made on the views of clean-2 and not repeated on
-  the release views.
+  about 0.26% in either outline (integration notes).
 - Every figure through a macro rests on its typical view with a 10% derate
   and its power on 5 mW per macro.
 - The sign-off DRC notes that it did not check density, and LVS and DRC
   take the SRAM macros as black boxes.
+- The views shipped with release 1.1 (run clean-15) carried the sign-off
+  load of 10 fF on every output, so a parent that adds its own load read
+  outputs 12 to 106 ps late. Release 1.2 writes the views of both outlines
+  without it, those of release 1.1's outline from clean-16's databases,
+  which equal clean-15's.
+
+## Release 1.2
+
+Release 1.2 of Jalap-FEC adds the compact outline and rests on run
+clean-16: in a fresh clone of commit 84c3906 beside the project's own
+checkout, from an empty build,
+
+    make -j 3 signoff SIGNOFF_FLAGS="-j 8 --record"
+
+built both outlines and ended SIGNOFF PASS for `jalap_fec_compact` and for
+`jalap_fec`, with the project's scripts passing on each and the whole reset
+sweep passing (9,719 s on 15 cores). Its `runs/signoff.csv` was committed as
+03fcc8a, and in the same clone at that commit
+
+    signoff run signoff/jalap_fec.toml --release --out build/signoff/release -j 7
+    signoff run signoff/jalap_fec_compact.toml --release --out build/signoff/release_compact -j 7
+
+on the same databases each ended **SIGNOFF PASS** with the release flag
+(30 passed each): nothing open, the pending list without a row, the lock
+unchanged, every goal met (power 97.012 and 97.337 mW against 100; die
+area 5,039,381 um2 against 5,040,000 and 4,013,830 um2 against 4,015,000;
+burst cycles 6,886 against 7,800), and every figure of the record, 16 of
+16 items each, equal to the recorded one. The views of `make handoff` come
+from the same databases in the same clone, in `build/handoff/` and
+`build/compact/handoff/`. Commits after 84c3906 change only documents,
+records and `scripts/port_timing.tcl`, a report that no make target runs.
+From a clean checkout of any of them, `make -j 3 signoff` and then
+`make handoff` rebuild the release.
+
+| Figure | Release 1.1 outline | Compact outline |
+|---|---|---|
+| Die | 2,650.52 x 1,901.28 um, 5,039,381 um2 | 2,364.86 x 1,697.28 um, 4,013,830 um2 (-20.4%) |
+| Bands between the macro rows | 279 um (south), 286 um (north) | 203 um (south), 196 um (north) |
+| Standard-cell area, routed utilization | 553,517 um2, 50.8% | 554,871 um2, 63.5% |
+| Setup at ss, func hold at ff | +0.658, +0.052 ns | +0.738, +0.067 ns |
+| Port skew at ss, func and shift | 0.266, 1.145 ns | 0.371, 0.380 ns |
+| Clock slew, mean clk insertion at ss | 124.1 ps, 3.820 ns | 129.1 ps, 3.479 ns |
+| Signal wire | 2,775,640 um | 2,812,487 um |
+| Power | 97.01 mW | 97.34 mW |
+
+The compact outline's floorplan, its trials and the run are recorded in
+`runs/compact_floorplan.rst` and `runs/signoff_release12.rst`, its plan in
+the plan (Compact outline), its review in the design review (rows 27 to
+33), and its integration figures in the integration notes (Compact
+outline).
 
 ## Release 1.1
 
