@@ -19,6 +19,10 @@ and routed databases have the same md5 sums, and every sign-off figure is
 equal but the RTL simulation's run time (17.8 s against 14.5 s). The compact outline is the floorplan of trial compact-C with the
 clock gates moved as in compact-E (``compact_floorplan.rst``).
 
+The compact outline's routed layout (cells in blue, macros in grey):
+
+.. image:: layout_compact.png
+
 Figures
 -------
 

@@ -126,10 +126,11 @@ The test command, which CI runs, is
 
     make ci
 
-It passed from a clean clone with an empty HOME on commit 95b8807, the
-first with the compact outline, in 13 minutes (789 s) with its nine targets
-side by side (`make -j 6` inside `make ci`) while other runs held half of
-the machine. It runs the model's own tests, the
+It passed from a clean clone with an empty HOME on commit 7afda14, the
+README of release 1.2, in 14 minutes (843 s) with its nine targets side by
+side (`make -j 6` inside `make ci`), and in 13 minutes at 95b8807, the first
+commit with the compact outline, while other runs held half of the
+machine. It runs the model's own tests, the
 testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
 read-latency bench (and its broken copy, which must fail), the port clock
