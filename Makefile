@@ -3,7 +3,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/jalap_fec.toml
 
 .PHONY: all cases model-test ber bench mutants latency macro-gate window-buffer four-state reset-sweep ci signoff handoff clean \
-        mixed-configuration compact-ci compact-signoff compact-handoff
+        mixed-configuration stale-transfer compact-ci compact-signoff compact-handoff
 
 all: ci
 
@@ -76,6 +76,19 @@ mixed-configuration:
 	grep -qx 'MIXED CONFIGURATION FAIL' build/control/mixed_configuration_bad.log
 	grep -q 'clk domain committed 00000106, a mix of the allowed values' build/control/mixed_configuration_bad.log
 
+# Status copies and configuration after a reset of one domain alone, then the
+# sink that commits the transfer left open through its reset, which must run
+# and show a stale copy and a burst on the configuration from before the reset
+stale-transfer:
+	scripts/stale_transfer.sh
+	mkdir -p build/control
+	scripts/stale_transfer.sh --bad > build/control/stale_transfer_bad.log 2>&1 || true
+	grep -qx 'STALE TRANSFER FAIL' build/control/stale_transfer_bad.log
+	grep -q 'so the status copy is older than 500 ns' build/control/stale_transfer_bad.log
+	grep -q 'so it was taken before the release' build/control/stale_transfer_bad.log
+	grep -q 'the burst ran with 1 iterations, expected 2' build/control/stale_transfer_bad.log
+	grep -q 'decoding before HOLD was cleared' build/control/stale_transfer_bad.log
+
 include flow/flow.mk
 
 # COMPACT OUTLINE
@@ -93,7 +106,7 @@ compact-handoff:
 # The benches and the two flows share no build folder, so they run side by
 # side, each target's output kept together
 ci:
-	$(MAKE) -j 6 --output-sync=target model-test mutants latency macro-gate window-buffer four-state mixed-configuration flow-ci compact-ci
+	$(MAKE) -j 6 --output-sync=target model-test mutants latency macro-gate window-buffer four-state mixed-configuration stale-transfer flow-ci compact-ci
 
 # Rebuilds every stage that changed in both outlines, to GDS, then the whole
 # sign-off run and the project's own checks of each

@@ -120,6 +120,8 @@ Address  Name      Access  Reset        Fields
 - STATUS, BURSTS, CYCLES, FRAMING and CONFIG are status registers. They are
   copied from the clk domain in a continuous loop and are at most 500 ns old.
   All five come from the same copy, so they agree with one another.
+- After rst_n, CONFIG reads the reset value 0x006 with CONFIG_COMMITTED 0
+  until the register file's contents have been committed in the clk domain.
 
 An access ends with ``apb_pslverr`` in these cases, and a read then returns 0:
 
@@ -168,6 +170,11 @@ Where requests meet
   copy, whole.
 - A prst_n while a configuration transfer is open: the clk domain keeps its
   earlier configuration, then receives the reset values.
+- A CTRL write while rst_n is low: the write completes, and the first
+  configuration committed after the release is the register file's contents
+  taken after the release, so a first burst waits under HOLD or runs with the
+  written ITERATIONS. The same holds for status: the first copy after prst_n
+  is taken after the release.
 - A ``sym_first`` in the same beat as a burst's 512th symbol of another
   burst cannot happen, since a beat belongs to one burst. A ``sym_first`` on
   the beat after a complete burst opens the next burst in the other buffer.

@@ -379,6 +379,14 @@ request that falls in that window (its source was reset) leaves the live
 configuration as it was. The committed configuration takes effect when the
 next burst's D(0) starts.
 
+A source whose sink is in reset starts a transfer within a few cycles and
+holds it open until the sink's reset ends, with the word captured at that
+moment. A sink therefore acknowledges the first transfer after its own reset
+without committing it. The source then starts a new transfer, which
+captures its data after the release, so the first configuration committed
+after rst_n and the first status copy after prst_n are both current. A CTRL
+write that completes while rst_n is low is the one the first burst uses.
+
 The pclk side starts a transfer when CTRL is written, after its own reset,
 and while the clk side reports that it holds no committed configuration
 (after a clk reset). The request rises at the first pclk edge after
