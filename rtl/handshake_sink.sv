@@ -48,9 +48,23 @@ module handshake_sink #(
     end
 
     // COMMIT AND ACKNOWLEDGE
+    // The source keeps a transfer open while this end is in reset, with a word
+    // captured then, so the first transfer after this end's reset is
+    // acknowledged without a commit. The source then sends a current word.
+    logic accept;
     logic commit;
+    logic first;
 
-    assign commit = checking & request_sync & (check_count == 2'd2);
+    assign accept = checking & request_sync & (check_count == 2'd2);
+    assign commit = accept & ~first;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first <= 1'b1;
+        end else if (accept) begin
+            first <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -59,11 +73,13 @@ module handshake_sink #(
             update <= 1'b0;
         end else begin
             update <= commit;
-            if (commit) begin
+            if (accept) begin
                 acknowledge <= 1'b1;
-                data <= shadow;
             end else if (!request_sync) begin
                 acknowledge <= 1'b0;
+            end
+            if (commit) begin
+                data <= shadow;
             end
         end
     end
