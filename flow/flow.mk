@@ -182,7 +182,12 @@ flow-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.png $(FLOW_BUILD)/
 	CONTROL_BUILD=$(CONTROL_BUILD) scripts/memory_latency.sh || status=1; \
 	CONTROL_BUILD=$(CONTROL_BUILD) scripts/macro_clock_gate.sh || status=1; \
 	scripts/macro_count.sh $(FLOW_BUILD)/6_final.v || status=1; \
-	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl || status=1; \
+	LAYOUT_DB=$(FLOW_BUILD)/6_final.odb LAYOUT_STAGE=final $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan_final.log \
+	    scripts/check_floorplan.tcl || status=1; \
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/moved_address_driver.log tests/cases/moved_address_driver.tcl && \
+	    ! LAYOUT_DB=$(FLOW_BUILD)/cases/moved_address_driver.odb LAYOUT_STAGE=final $(OPENROAD) \
+	    -log $(FLOW_BUILD)/logs/check_floorplan_moved_driver.log scripts/check_floorplan.tcl > /dev/null && \
+	    grep -q '^FAIL .* has its driver [0-9.]* um away' $(FLOW_BUILD)/logs/check_floorplan_moved_driver.log || status=1; \
 	exit $$status
 
 # The flow's own figures on the last ECO round, from its own extraction, to
@@ -219,7 +224,7 @@ flow-ci: $(FLOW_BUILD)/4_place.odb
 	SDC_MODE=shift $(OPENROAD) -log $(FLOW_BUILD)/logs/check_shift_sdc.log flow/check_mode.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/oversized_die.log tests/cases/oversized_die.tcl
-	! PLACED_DB=$(FLOW_BUILD)/cases/oversized_die.odb $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan_oversized.log \
+	! LAYOUT_DB=$(FLOW_BUILD)/cases/oversized_die.odb $(OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan_oversized.log \
 	    scripts/check_floorplan.tcl > /dev/null
 	grep -q '^FAIL die .* the outline goal is at most' $(FLOW_BUILD)/logs/check_floorplan_oversized.log
 	signoff run signoff/$(SIGNOFF_NAME).toml --early $(FLOW_BUILD)/4_place.odb --out $(FLOW_BUILD)/early

@@ -26,8 +26,8 @@ close $out
 
 # LIBERTY
 # The 0.04 ns limit on addr and wmask is met by no cell through a wire,
-# and it stops repair_design at the slow corner. The copy drops it, and
-# the constraints bound those pins with their own limit instead.
+# and it stops repair_design at the slow corner. The copy drops it, so
+# those pins are held to the design-wide 1.5 ns of the constraints.
 set in [open $source_dir/lib/${macro}_TT_1p8V_25C.lib]
 set lib [read $in]
 close $in

@@ -1,7 +1,14 @@
 source flow/settings.tcl
-set placed_db [expr {[info exists env(PLACED_DB)] ? $env(PLACED_DB) : "$build_dir/4_place.odb"}]
+# The placed database by default. LAYOUT_STAGE=final marks a routed one,
+# which is held to every test but the one that nets are still unrouted.
+set layout_db [expr {[info exists env(LAYOUT_DB)] ? $env(LAYOUT_DB) : "$build_dir/4_place.odb"}]
+set layout_stage [expr {[info exists env(LAYOUT_STAGE)] ? $env(LAYOUT_STAGE) : "placed"}]
+if {$layout_stage ni {placed final}} {
+    puts "check_floorplan: LAYOUT_STAGE is '$layout_stage', not placed or final"
+    exit 1
+}
 set floorplan_db [expr {[info exists env(FLOORPLAN_DB)] ? $env(FLOORPLAN_DB) : "$build_dir/2_floorplan.odb"}]
-read_db $placed_db
+read_db $layout_db
 
 set block [ord::get_db_block]
 set failures {}
@@ -152,9 +159,11 @@ if {$soft < $gaps} {
 }
 
 # Address drivers sit beside their pins
+set address_pins 0
 foreach inst [dict values $macros] {
     foreach iterm [$inst getITerms] {
         if {![regexp {^(addr[01]|wmask0)\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        incr address_pins
         set driver [[$iterm getNet] getFirstOutput]
         if {$driver eq "NULL" || [llength [[$iterm getNet] getITerms]] != 2} {
             fail "[$inst getName]/[[$iterm getMTerm] getName] has no driver of its own"
@@ -232,17 +241,20 @@ foreach net [$block getNets] {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        fail "[$net getName] is routed before the route stage"
-        break
+if {$layout_stage eq "placed"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            fail "[$net getName] is routed before the route stage"
+            break
+        }
     }
 }
 
 # VERDICT
 if {[llength $failures]} {
-    puts "check_floorplan: [llength $failures] failures in $placed_db"
+    puts "check_floorplan: [llength $failures] failures in $layout_db"
     exit 1
 }
-puts [format "check_floorplan: pass (utilization %.2f%%, outline %.3f:1, die %.0f um2, %d macros)" $utilization $ratio $die_area [dict size $macros]]
+puts [format "check_floorplan: pass on %s (%s, utilization %.2f%%, outline %.3f:1, die %.0f um2, %d macros, %d address drivers)" \
+    $layout_db $layout_stage $utilization $ratio $die_area [dict size $macros] $address_pins]
