@@ -387,3 +387,89 @@ its unit than in release 1.1), the clock (the far corners 2,858.7 um from
 the clk pin, against 3,205.5 um), IR drop (about 0.04% over all met5 pins,
 and 0.26% at a strap's middle fed from both ends), address drivers and taps
 in the 40 um strips.
+
+Stale handshake words
+---------------------
+
+A test written after release 1.2 found that a handshake sink committed, as
+its first word after its own reset, a word that its source had captured
+while the sink was in reset (row 34). The changed plan (Resets) was then
+reviewed in the same way, with cycle-by-cycle cases of each reset alone,
+both together and overlapping in each order, CTRL writes before, during and
+after a reset, and HOLD, worked on an event model of both handshakes built
+from the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in the plan or design
+     - Covered by
+   * - 34
+     - FRAMING read back to back after a 3 us prst_n alone returned, 312 ns after the release, the discard count of just after prst_n fell, 3.4 us old. After rst_n alone, with CTRL 0x001 committed and 0x106 (HOLD) written during the reset, a two-symbol burst started with one iteration while CTRL held HOLD.
+     - serious
+     - A sink acknowledges the first transfer that it accepts after its own reset without committing it, and the source's next transfer captures current data.
+     - ``make stale-transfer`` (in CI): status after prst_n of 200 ns to 3 us and configuration after rst_n with writes at 300 to 1,200 ns into the reset, each at four pclk phases; the released sink fails both
+   * - 35
+     - The plan gave the three-cycle check to the clk side only. A status request seen high on pclk just before rst_n resets the clk side's status word would be committed with reset values, readable for up to two pclk cycles.
+     - serious
+     - The plan now states that each sink is level sensitive and runs the three-cycle check. Both crossings already used the same sink.
+     - The reset sweep's rst_n points in every clk cycle of a status transfer (STATUS read during rst_n, BURSTS, CONFIG and FRAMING after it). No run reads status back to back across the fall of rst_n.
+   * - 36
+     - With the re-send read as one transfer after a held one, rst_n then prst_n 200 ns apart left no transfer after the discarded one, and no burst could start until CTRL was written.
+     - serious
+     - The pclk side sends whenever it is idle and its synchronized CONFIG_COMMITTED, which resets to 0, is 0. A CTRL write during a transfer gets a transfer of its own.
+     - ``reset_both``, the reset sweep's points with both resets, ``make stale-transfer``
+   * - 37
+     - A sink that captures on a rising synchronized request sees no rise after its reset when the held request is already high, and never acknowledges.
+     - serious
+     - The plan states that the sink is level sensitive and resets to idle.
+     - ``make stale-transfer`` (every reset ends with the request high), the reset sweep, the four-state simulation
+   * - 38
+     - The Resets bullet said the decoder waits for a configuration transfer, which the discarded transfer would meet, so a burst could start on reset values under HOLD.
+     - minor
+     - Both the plan and the interface specification say committed since the decoder's own reset, and the discarded transfer does not count.
+     - ``make stale-transfer``, configuration under HOLD
+   * - 39
+     - The interface said that the clk domain keeps its earlier configuration after a prst_n while a configuration transfer is open, but the write is committed from about 75 ns after its access while the transfer stays open longer.
+     - minor
+     - The interface states the outcome by time: within 62.5 ns the earlier configuration, later possibly the written one, then the reset values in every case and never a mix.
+     - ``make mixed-configuration`` (prst_n points)
+   * - 40
+     - The minimum-reset derivation gives 187.5 ns, but its own terms give 212.5 ns for prst_n with the two-pclk reset synchronizer, and it leaves out the three-cycle check. The model found every reset of 50 ns or longer clean.
+     - minor
+     - None in this release. The 200 ns minimum stands, and the derivation text was not reworked.
+     - The reset sweep at 200 ns in every clk and pclk cycle of both transfers
+   * - 41
+     - A CTRL write completed while rst_n is low is not the one the first burst uses if a prst_n follows it, since CTRL returns to its reset value.
+     - minor
+     - The plan and the interface say so.
+     - Not run as a case of its own
+
+Checked and passing on the model: each reset alone from 30 ns to 3 us
+started at every point of a transfer, both together, overlaps in each
+order, a second reset 0 to 800 ns after the first release, CTRL writes from
+150 ns before rst_n to 700 ns after its release, and HOLD set and cleared
+during rst_n. None committed a word taken before the sink left reset or a
+mix, deadlocked, or ended on a value other than the last one written.
+
+Two figures of the review are left as they are. With the three-cycle check
+on the pclk side, a status read that starts within three pclk cycles of
+rst_n falling may return a copy up to about 560 ns old, past the 500 ns of
+the interface specification, which allows that window the last copy. The
+first configuration commit after rst_n now comes about 29 clk cycles after
+the release, against about 8 before, which a burst's cycle count does not
+include.
+
+The mutant draw on this RTL (``make mutants``) caught 27 of 30 and 18 of 20.
+Its survivors are the ``demap.memory_apriori``, window-buffer entry 6,
+``v_finished`` and lane 2 start-metric mutants above, and one new one:
+``registers.status_source.request`` never reset. A request left high through
+rst_n lets the pclk sink commit a word that rst_n has reset, but only after
+the synchronized running flag has fallen, so every status read in that time
+ends with PSLVERR. After the release the pclk sink accepts only a transfer
+that starts after it, since the source first drops the held request once it
+sees the acknowledge. No run reads such a word at the ports.

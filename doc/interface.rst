@@ -148,8 +148,9 @@ Event                 What is seen
 rst_n low             ``sym_ready`` and ``dec_valid`` 0, the burst in progress and the stored
                       bursts are lost, status reads end with PSLVERR, APB writes still complete
 rst_n released        symbols are accepted at once and discarded until one has ``sym_first``.
-                      No burst starts decoding until the register file's contents have reached
-                      the clk domain, so the first burst uses the programmed configuration
+                      No burst starts decoding until the register file's contents, taken after
+                      the release, are committed in the clk domain, so the first burst uses the
+                      programmed configuration
 prst_n low            ``apb_pready`` 0, registers back to their reset values
 prst_n released       accesses complete, the first ones with up to two wait states. The register
                       file's reset values reach the clk domain and take effect from the next burst
@@ -168,13 +169,16 @@ Where requests meet
   configuration, and the new one applies from the next burst.
 - A status read while a copy arrives: the read returns the old or the new
   copy, whole.
-- A prst_n while a configuration transfer is open: the clk domain keeps its
-  earlier configuration, then receives the reset values.
+- A prst_n shortly after a CTRL write: within 62.5 ns of the end of the
+  write's access the clk domain keeps its earlier configuration, and later
+  it may have committed the written value. It then receives the reset
+  values in every case, never a mix.
 - A CTRL write while rst_n is low: the write completes, and the first
   configuration committed after the release is the register file's contents
   taken after the release, so a first burst waits under HOLD or runs with the
-  written ITERATIONS. The same holds for status: the first copy after prst_n
-  is taken after the release.
+  written ITERATIONS (unless a prst_n has since returned CTRL to its reset
+  value). The same holds for status: the first copy after prst_n is taken
+  after the release.
 - A ``sym_first`` in the same beat as a burst's 512th symbol of another
   burst cannot happen, since a beat belongs to one burst. A ``sym_first`` on
   the beat after a complete burst opens the next burst in the other buffer.

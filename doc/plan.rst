@@ -363,8 +363,8 @@ leaves the other running.
 - While rst_n is low, ``sym_ready`` and ``dec_valid`` are 0, any burst in
   progress is lost, and an APB read of a status register ends with
   PSLVERR. After rst_n, the input unit discards symbols until one has
-  ``sym_first``, and the decoder waits for a configuration transfer before it
-  starts a burst.
+  ``sym_first``, and the decoder starts no burst until a configuration has
+  been committed since its own reset.
 - While prst_n is low, ``apb_pready`` is 0 and the register file holds its
   reset values. After prst_n the register file sends its whole contents to
   the clk domain again, so the decoder follows the reset values from its next
@@ -372,24 +372,29 @@ leaves the other running.
 
 Configuration reaches clk and status returns through four-phase level
 handshakes whose idle state is the reset state of both ends. A transfer
-carries the whole configuration. The clk side captures the data into a shadow
-register when its synchronized request rises, commits the shadow only if the
-request is still high three cycles later, and only then acknowledges. A
-request that falls in that window (its source was reset) leaves the live
-configuration as it was. The committed configuration takes effect when the
-next burst's D(0) starts.
+carries the whole configuration or the whole status word. Each sink is level
+sensitive: while idle with its acknowledge low, it captures the data into a
+shadow register when it sees its synchronized request high, commits the
+shadow only if the request is still high three cycles later, and only then
+acknowledges. A request that falls in that window (its source was reset)
+leaves the sink's word as it was, so neither side takes a word from a source
+that is being reset. The committed configuration takes effect when the next
+burst's D(0) starts.
 
-A source whose sink is in reset starts a transfer within a few cycles and
-holds it open until the sink's reset ends, with the word captured at that
-moment. A sink therefore acknowledges the first transfer after its own reset
-without committing it. The source then starts a new transfer, which
-captures its data after the release, so the first configuration committed
-after rst_n and the first status copy after prst_n are both current. A CTRL
-write that completes while rst_n is low is the one the first burst uses.
+A source whose sink is in reset starts a transfer within a few cycles, with
+the word captured as its request rises, and holds it open until the sink's
+reset ends. A sink therefore acknowledges the first transfer that it accepts
+after its own reset without committing it, and that transfer does not count
+as a commit. The source then starts a new transfer, which captures its data
+after the release, so the first configuration committed after rst_n and the
+first status copy after prst_n are both current. A CTRL write that completes
+while rst_n is low is therefore the one the first burst uses, unless a
+prst_n follows it and returns CTRL to its reset value.
 
 The pclk side starts a transfer when CTRL is written, after its own reset,
-and while the clk side reports that it holds no committed configuration
-(after a clk reset). The request rises at the first pclk edge after
+and whenever it is idle while the clk side reports that it holds no
+committed configuration (after a clk reset, and until a commit is seen). A
+write during a transfer waits and gets a transfer of its own. The request rises at the first pclk edge after
 the access that writes CTRL, so a prst_n that falls within 62.5 ns of the
 end of that access cuts the transfer and leaves the clk domain on its earlier
 configuration until the reset values arrive. The clk side's status words travel the other way in a
