@@ -409,7 +409,7 @@ from the plan alone.
      - Fix in the plan or design
      - Covered by
    * - 34
-     - FRAMING read back to back after a 3 us prst_n alone returned, 312 ns after the release, the discard count of just after prst_n fell, 3.4 us old. After rst_n alone, with CTRL 0x001 committed and 0x106 (HOLD) written during the reset, a two-symbol burst started with one iteration while CTRL held HOLD.
+     - FRAMING read back to back after a 3 us prst_n alone first returned, 276 to 286 ns after the release, the discard count of three cycles after prst_n fell, a copy 3.23 to 3.25 us old. After rst_n alone, with CTRL 0x001 committed and 0x106 (HOLD) written during the reset, a two-symbol burst started with one iteration while CTRL held HOLD.
      - serious
      - A sink acknowledges the first transfer that it accepts after its own reset without committing it, and the source's next transfer captures current data.
      - ``make stale-transfer`` (in CI): status after prst_n of 200 ns to 3 us and configuration after rst_n with writes at 300 to 1,200 ns into the reset, each at four pclk phases; the released sink fails both
