@@ -56,6 +56,8 @@ compact-D   7845d0c+  compact, tree, port repair there    +1.48     0.00  +0.10 
 compact-E   7845d0c+  compact, to ECO 6_1, then stopped   +0.78     0.00  +0.06     61        0      n/a
 clean-16    84c3906   make signoff, SIGNOFF PASS          +0.66     0.00  +0.05     63        0      2,510,445 (51%)
 clean-16c   84c3906   same run, compact, SIGNOFF PASS     +0.74     0.00  +0.07     67        0      2,494,638 (64%)
+clean-17    c07125e+  make signoff, SIGNOFF PASS          +0.44     0.00  +0.03     37        0      2,511,877 (51%)
+clean-17c   c07125e+  same run, compact, SIGNOFF PASS     +0.26     0.00  +0.07     54        0      2,499,370 (64%)
 ==========  ========  ==================================  ========  ====  ========  ========  =====  ==================
 
 Records:
@@ -77,6 +79,7 @@ the same flow with antenna repair allowed the global route's overflow.
 * signoff_first.rst: the final ECO round and the first whole sign-off run (runs route-6, signoff-1)
 * compact_floorplan.rst: the compact outline's floorplan, density and tree trials at placement, tree and global route (runs compact-A to compact-E)
 * signoff_release12.rst: release 1.2, both outlines from one make signoff at 84c3906, figures and binding paths (run clean-16; clean-16c is its compact outline)
+* signoff_release13.rst: release 1.3, the mended handshake sink and the floorplan check on the final database, both outlines from one make signoff (run clean-17, whose moved-driver control is 2e2e4ae's; clean-17c is its compact outline)
 * signoff_second.rst: make signoff from a clean clone, and the two-round ECO from the kit's per-corner extraction (runs clean-1, route-7, signoff-2, clean-2, signoff-3)
 * signoff_third.rst: make signoff from an empty build with the new tree, and the earlier tree beside it (runs clean-3, clean-4), with the final tree and the worst slack by path class
 * cts_trunk.rst: the clock tree read by branch and level, and ten attempts at its insertion delay (runs tree-1 to tree-10; tree-10 adopted)
