@@ -108,10 +108,10 @@ Releases 1.2 and 1.3 add tests of their own (`make mixed-configuration`,
 | `rtl/` | SystemVerilog, one module per file, top `jalap_fec` |
 | `tb/` | top-level testbench, unit benches, simulation models of the SRAM and the clock-gate cell |
 | `model/` | bit-exact reference model, case generator, BER run |
-| `tests/cases/` | burst, multiplier and demapper vectors made by the model, deliberately broken test inputs |
+| `tests/cases/` | burst, multiplier and demapper vectors made by the model, deliberately broken test inputs and the layout edits that controls apply |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | ORFS synthesis settings, the project's own Tcl stages, and the compact outline's settings (`outline_compact.tcl`) |
-| `scripts/` | memory latency, port clock gate, four-state, scan shift and floorplan checks, tree and power reports |
+| `scripts/` | memory latency, port clock gate, four-state, scan shift and floorplan checks, the reset sweep, mixed-configuration and stale-transfer runs, tree and power reports |
 | `signoff/` | sign-off configurations of both outlines (`jalap_fec.toml`, `jalap_fec_compact.toml`, with their common part), the locked limits and the pending list |
 | `doc/` | specification, interface, memory map, review table, integration notes |
 | `runs/` | run table and run records |
@@ -132,9 +132,10 @@ The test command, which CI runs, is
 
     make ci
 
-Its ten targets run side by side (`make -j 6` inside `make ci`). At
-release 1.2, with nine of them, it passed from a clean clone with an empty
-HOME on commit 7afda14 in 14 minutes (843 s). It runs the model's own tests, the
+Its ten targets run side by side (`make -j 6` inside `make ci`). It
+passed from a clean clone with an empty HOME on commit 4c9fc96, the README
+of release 1.3, in 13 minutes (755 s), and at release 1.2, with nine
+targets, on 7afda14 in 14 minutes. It runs the model's own tests, the
 testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
 read-latency bench (and its broken copy, which must fail), the port clock
