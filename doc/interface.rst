@@ -65,19 +65,21 @@ s-th accepted beat from the one that has ``sym_first``.
   beats after the 512th symbol, beats before the first ``sym_first``, and the
   rest of a burst cut by a clk reset.
 - ``sym_ready`` is 1 while a symbol buffer is free or is being filled, and 0
-  while both buffers are held (one decoding, the other complete and waiting)
-  and while rst_n is low. The decoder takes complete bursts in the order they
-  completed.
+  while both buffers are held and while rst_n is low. The decoder takes
+  complete bursts in the order they completed.
 
-The block holds two bursts: one in decoding and one complete or being
-filled.
+A buffer holds a burst from its completion until the burst's last demapping
+pass has read its last symbol. A burst in its output, or one waiting for the
+output after its last demapping pass, holds none, so more than two complete
+bursts can be outstanding.
 
 Decoded output
 --------------
 
 Each burst gives 128 bytes, payload byte 0 first. Bit j of byte b
 (``dec_data[j]``) is information bit 8b + j, and ``dec_last`` is 1 on byte
-127 alone. A burst's bytes come out in one run, and ``dec_ready`` may stall
+127 alone. A burst's bytes come out in one run: ``dec_valid`` stays 1 from a
+burst's first byte until its last byte has moved, and ``dec_ready`` may stall
 them at any beat. While the output stalls, the next burst's decoding goes on
 up to its first edge-memory write, and then waits.
 
@@ -86,7 +88,10 @@ Burst timing
 
 With ``dec_ready`` held high, the last byte of a burst leaves at most 7,800
 clk cycles after the later of its last symbol accepted and the previous
-burst's last byte. The CYCLES register gives the count from the start of the
+burst's last byte. Each cycle with ``dec_ready`` at 0 after the later of those
+two events can add one cycle to this limit. A burst that waits for HOLD to be
+cleared, or for the first configuration committed after a clk reset, is not
+held to it. The CYCLES register gives the count from the start of the
 burst's first demapping pass to its last byte.
 
 Registers
@@ -94,18 +99,20 @@ Registers
 
 The registers are 32 bits wide at word addresses. An access takes two pclk
 cycles, a setup and an access phase, with ``apb_pready`` 1 in the access
-phase. Bits not listed read 0, and writes to them are ignored.
+phase. Bits not listed read 0, and writes to them are ignored. The Reset
+column gives CTRL's value after prst_n and the status registers' values after
+rst_n. CONFIG keeps its value until the first configuration is committed.
 
 =======  ========  ======  ===========  ===========================================================
 Address  Name      Access  Reset        Fields
 =======  ========  ======  ===========  ===========================================================
 0x000    CTRL      RW      0x0000_0006  2:0 ITERATIONS, 8 HOLD
-0x004    STATUS    RO      .            0 DECODING, 1 BUFFER0_HELD, 2 BUFFER1_HELD, 3 CONFIG_COMMITTED
-0x008    BURSTS    RO      .            15:0 bursts whose last byte has left since the clk reset
-0x00C    CYCLES    RO      .            15:0 cycles of the last burst, first demapping pass to last byte
-0x010    FRAMING   RO      .            7:0 restarts, 23:8 discarded beats, since the clk reset
+0x004    STATUS    RO      0x0000_0000  0 DECODING, 1 BUFFER0_HELD, 2 BUFFER1_HELD, 3 CONFIG_COMMITTED
+0x008    BURSTS    RO      0x0000_0000  15:0 bursts whose last byte has left since the clk reset
+0x00C    CYCLES    RO      0x0000_0000  15:0 cycles of the last burst, first demapping pass to last byte
+0x010    FRAMING   RO      0x0000_0000  7:0 restarts, 23:8 discarded beats, since the clk reset
 0x014    ID        RO      0x4A46_0100  block identifier
-0x018    CONFIG    RO      .            the configuration committed in the clk domain, in CTRL's layout
+0x018    CONFIG    RO      0x0000_0006  the configuration committed in the clk domain, in CTRL's layout
 =======  ========  ======  ===========  ===========================================================
 
 - ITERATIONS is the number of outer iterations, 1 to 6. A write of 0 or 7
@@ -116,12 +123,19 @@ Address  Name      Access  Reset        Fields
   burst that takes longer, as one behind a long ``dec_ready`` stall can.
 - CTRL takes effect in the clk domain at the start of the next burst's first
   demapping pass. Bursts already started keep the configuration they started
-  with.
+  with. The value of a CTRL write, or of a later one, is committed in the clk
+  domain within 1 us of the end of its access, unless a reset is low in that
+  time.
+- DECODING is 1 from the start of a burst's first demapping pass until its
+  last byte has left. BUFFERn_HELD is 1 from the completion of a burst in
+  symbol buffer n until its last demapping pass has read its last symbol. A
+  burst opens in buffer 0 if that buffer is free, otherwise in buffer 1.
+  CONFIG_COMMITTED is 1 once a configuration has been committed since the clk
+  reset.
 - STATUS, BURSTS, CYCLES, FRAMING and CONFIG are status registers. They are
-  copied from the clk domain in a continuous loop and are at most 500 ns old.
-  All five come from the same copy, so they agree with one another.
-- After rst_n, CONFIG reads the reset value 0x006 with CONFIG_COMMITTED 0
-  until the register file's contents have been committed in the clk domain.
+  copied from the clk domain in a continuous loop and are at most 500 ns old
+  at the end of the access that reads them. All five come from the same
+  copy, so they agree with one another.
 
 An access ends with ``apb_pslverr`` in these cases, and a read then returns 0:
 
@@ -132,7 +146,9 @@ An access ends with ``apb_pslverr`` in these cases, and a read then returns 0:
   is at most 1 us after the later release. A read that starts within three
   pclk cycles of rst_n falling may still return the last copy.
 
-While prst_n is low, ``apb_pready`` is 0 and no access completes. The reset
+While prst_n is low, ``apb_pready`` is 0 and no access completes. An access
+that the master holds through prst_n, or starts while it is low, completes
+after the release as one that starts in the first cycle after it. The reset
 synchronizer keeps the register file in reset for two pclk cycles after
 prst_n rises, so an access that starts within three pclk cycles of the
 release completes with at most two wait states.
@@ -147,10 +163,11 @@ Event                 What is seen
 ====================  ==========================================================================
 rst_n low             ``sym_ready`` and ``dec_valid`` 0, the burst in progress and the stored
                       bursts are lost, status reads end with PSLVERR, APB writes still complete
-rst_n released        symbols are accepted at once and discarded until one has ``sym_first``.
-                      No burst starts decoding until the register file's contents, taken after
-                      the release, are committed in the clk domain, so the first burst uses the
-                      programmed configuration
+rst_n released        ``sym_ready`` rises at the third clk edge after the release. Symbols are
+                      then accepted and discarded until one has ``sym_first``. No burst starts
+                      decoding until the register file's contents, taken after the release, are
+                      committed in the clk domain, so the first burst uses the programmed
+                      configuration
 prst_n low            ``apb_pready`` 0, registers back to their reset values
 prst_n released       accesses complete, the first ones with up to two wait states. The register
                       file's reset values reach the clk domain and take effect from the next burst
@@ -169,10 +186,10 @@ Where requests meet
   configuration, and the new one applies from the next burst.
 - A status read while a copy arrives: the read returns the old or the new
   copy, whole.
-- A prst_n shortly after a CTRL write: within 62.5 ns of the end of the
-  write's access the clk domain keeps its earlier configuration, and later
-  it may have committed the written value. It then receives the reset
-  values in every case, never a mix.
+- A prst_n within 62.5 ns of the end of a CTRL write cuts its transfer, and
+  the clk domain keeps its earlier configuration. A later prst_n may find the
+  write already committed. The reset values follow in both cases, never a
+  mix.
 - A CTRL write while rst_n is low: the write completes, and the first
   configuration committed after the release is the register file's contents
   taken after the release, so a first burst waits under HOLD or runs with the

@@ -114,7 +114,7 @@ level. The extrinsic value of a bit leaves out its own a-priori value:
 
 Each L is then made a 6-bit value: sat6((L + 2^12) >> 13), with an arithmetic
 shift, so halves round toward plus infinity. The largest magnitude of L is 1,564,672, so
-the intermediate sums fit in 22 bits. With bytes as operands the magnitude of t stays below
+the intermediate sums fit in 22 bits. With bytes as operands the magnitude of t is at most
 2^18, so the multiplier's saturation is reached only by its own unit bench.
 
 A symbol past the end of a short burst is an erasure: its four channel LLRs
@@ -209,9 +209,10 @@ Decision    384 + pipeline          edge rows t, channel words 0 to 127        e
 
 Start conditions:
 
-- D(0) starts when a symbol buffer holds a complete burst, the decision pass
-  of the previous burst has read the channel memory, and the configuration
-  has been committed since the last clk reset.
+- D(0) starts in the cycle after these conditions hold: a symbol buffer
+  holds a complete burst, the decision pass of the previous burst has read
+  the channel memory, the configuration has been committed since the last clk
+  reset, and HOLD is 0 in the committed configuration.
 - V(n) starts when D(n) has written channel word 127 of both groups (symbol
   255). Its first edge write waits until the output has read rows 0 to 15 of
   the previous burst.

@@ -598,8 +598,9 @@ module mixed_configuration_tb;
                 #(RESET_MINIMUM_NS);
                 rst_n = 1'b1;
 
-                // Symbols are accepted at once, and the burst must wait for
-                // the reload, which brings HOLD back
+                // The burst is sent at once and taken from the third clk edge
+                // after the release, and it must wait for the reload, which
+                // brings HOLD back
                 senders++;
                 fork
                     begin
