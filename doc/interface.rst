@@ -78,8 +78,8 @@ Decoded output
 
 Each burst gives 128 bytes, payload byte 0 first. Bit j of byte b
 (``dec_data[j]``) is information bit 8b + j, and ``dec_last`` is 1 on byte
-127 alone. A burst's bytes come out in one run: ``dec_valid`` stays 1 from a
-burst's first byte until its last byte has moved, and ``dec_ready`` may stall
+127 alone. A burst's bytes come out in one run, with ``dec_valid`` at 1 from
+its first byte until its last byte has moved, and ``dec_ready`` may stall
 them at any beat. While the output stalls, the next burst's decoding goes on
 up to its first edge-memory write, and then waits.
 
