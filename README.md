@@ -133,8 +133,9 @@ The test command, which CI runs, is
     make ci
 
 Its ten targets run side by side (`make -j 6` inside `make ci`). It
-passed from a clean clone with an empty HOME on commit 4c9fc96, the README
-of release 1.3, in 13 minutes (755 s), and at release 1.2, with nine
+passed from a clean clone with an empty HOME on commit f4334d7, with the
+interface and plan corrected after release 1.3, in 12 minutes (694 s), on
+4c9fc96, the README of release 1.3, in 755 s, and at release 1.2, with nine
 targets, on 7afda14 in 14 minutes. It runs the model's own tests, the
 testbench with coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the memory
@@ -164,6 +165,17 @@ database. The bench's reset sweep runs 15 of its 333 points there, every
 
 ## Closed
 
+- Interface and plan after release 1.3 (a010734, f4334d7, documents and
+  one testbench comment only): four false statements corrected
+  (`sym_ready` after rst_n, how long a burst holds its symbol buffer, a
+  prst_n after a CTRL write, the bound on the demapper's scaled sample)
+  and eight added (status reset values, STATUS fields, the 1 us commit
+  bound, the status age's reference point, `dec_valid` within a burst,
+  the burst limit under `dec_ready` stalls, when D(0) starts, an access
+  held through prst_n). A probe bound into the design and run with the
+  sign-off bench list, the reset sweep, the mixed-configuration and the
+  stale-transfer tests (39 runs) agreed with the five statements that the
+  open items list. The probe is not in the repository.
 - Release 1.3: both outlines signed off again on the mended RTL (run
   clean-17, `runs/signoff_release13.rst`). A handshake sink acknowledges
   the first transfer after its own reset without committing it, since its
@@ -326,6 +338,17 @@ database. The bench's reset sweep runs 15 of its 333 points there, every
   against 116 to 124 ns before the mend (stale-transfer test), since the
   first configuration transfer is discarded. The burst cycle count starts
   at D(0), so it does not include this wait.
+- Five statements of the interface rest on that probe alone, and no
+  committed test checks them: `sym_ready` at the third clk edge after
+  rst_n's release (642 releases), `dec_valid` held from a burst's first
+  byte to its last (157,032 byte moves), a CTRL write committed within
+  1 us (3,153 writes, 313.1 ns at most), one cycle of the burst limit for
+  each `dec_ready`-low cycle (1,227 bursts, 6,955 cycles at most but for
+  one that waited for its first configuration while prst_n was low, which
+  the limit leaves out), and
+  an access held through prst_n completing at the fourth pclk edge after
+  the release (234 accesses). A fourth complete burst taken behind a
+  stalled output with ITERATIONS at 1 was read from the RTL and not run.
 - The reset sweep's status-transfer window ends 7 to 24 ns after the last
   whole status transfer that it covers, so its margin at that end is thin.
 - The mixed-configuration test simulates without cell delays, so a sink
@@ -377,7 +400,8 @@ burst cycles 6,886 against 7,800), and every figure of the record, 16 of
 clone wrote the views of both outlines from the same databases, in
 `build/handoff/` and `build/compact/handoff/`, and their view probes
 passed (the wrong-corner control failed as it must). Commits after
-c07125e change only documents, records and the moved-driver control. From
+c07125e change only documents, records, one comment in the
+mixed-configuration testbench and the moved-driver control. From
 a clean checkout of any of them, `make -j 3 signoff` and then
 `make handoff` rebuild the release.
 
