@@ -347,8 +347,16 @@ database. The bench's reset sweep runs 15 of its 333 points there, every
   one that waited for its first configuration while prst_n was low, which
   the limit leaves out), and
   an access held through prst_n completing at the fourth pclk edge after
-  the release (234 accesses). A fourth complete burst taken behind a
-  stalled output with ITERATIONS at 1 was read from the RTL and not run.
+  the release (234 accesses). On changed copies of the RTL the probe
+  reported each departure: a one-stage reset synchronizer (`sym_ready` at
+  the second edge, held accesses at the third), a two-entry output queue
+  (`dec_valid` 0 after half the byte moves), a configuration transfer that
+  starts 48 pclk cycles late (commits 1.25 to 1.47 us after the write)
+  and a decoder start 1,023 cycles late (7,909 cycles). The sign-off
+  bench passed the two-entry queue in all four of its tests tried
+  (workload, registers, reset_pclk, reset_clk) and the late transfer in
+  two of them. A fourth complete burst taken behind a stalled output with
+  ITERATIONS at 1 was read from the RTL and not run.
 - The reset sweep's status-transfer window ends 7 to 24 ns after the last
   whole status transfer that it covers, so its margin at that end is thin.
 - The mixed-configuration test simulates without cell delays, so a sink
