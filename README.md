@@ -345,9 +345,8 @@ database. The bench's reset sweep runs 15 of its 333 points there, every
   1 us (3,153 writes, 313.1 ns at most), one cycle of the burst limit for
   each `dec_ready`-low cycle (1,227 bursts, 6,955 cycles at most but for
   one that waited for its first configuration while prst_n was low, which
-  the limit leaves out), and
-  an access held through prst_n completing at the fourth pclk edge after
-  the release (234 accesses). On changed copies of the RTL the probe
+  the limit leaves out), and an access held through prst_n completing at
+  the fourth pclk edge after the release (234 accesses). On changed copies of the RTL the probe
   reported each departure: a one-stage reset synchronizer (`sym_ready` at
   the second edge, held accesses at the third), a two-entry output queue
   (`dec_valid` 0 after half the byte moves), a configuration transfer that
